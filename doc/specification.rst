@@ -213,7 +213,8 @@ CRC-8 uses the polynomial x^8 + x^3 + x^2 + 1 over the 16 bits JC1 then JC2,
 most significant bit first, starting from zero. CRC-5 uses x^5 + x + 1 over
 the 10 bits CnD[9:0], most significant bit first, starting from zero. A Cm is
 accepted when its CRC-8 checks and it is at most Pm (15200). Otherwise the old
-Cm is kept and a CRC-8 error is counted. CnD is accepted when its CRC-5 checks,
+Cm is kept and a CRC-8 error is counted, for a Cm above Pm with a good CRC-8
+too. CnD is accepted when its CRC-5 checks,
 and a CRC-5 error is counted otherwise. Accepted values apply from the start of
 the next multiframe. A tributary uses no Cm until one has been accepted, and
 then all of its words are stuff until that Cm applies.
@@ -240,12 +241,26 @@ fails to increment, in two frames in a row, and at once on a line reset.
 ``line_lock`` is the lock state. The column index written with each beat is
 the line side's own count (0 to 238) when in lock, and 255 otherwise.
 
+A frame counts as bad when its expected start beat has no frame start, a frame
+start falls elsewhere in it, or its MFAS is not the previous one plus one. The
+beat that completes lock is written with column index 255, and the next beat
+with its own index.
+
 On the core side ``frame_track`` follows row, column and OMFI from the beats it
-reads. It is aligned when it has read an overhead beat of row 4 with a column
-index of 0 after a frame start, without a discontinuity mark, and its predicted
-OMFI has matched twice in a row. Any discontinuity mark, a column index that
-does not follow the previous one, or a column index of 255 clears the
-alignment, and every enabled tributary of the port resynchronizes.
+reads. The first OMFI read (row 4) sets the reference. The port is aligned when
+the next two OMFI values each equal the previous one plus one, modulo 80.
+While aligned, an OMFI that differs from the prediction becomes the base of the
+next prediction and alignment is kept. Any discontinuity mark, a column index
+that does not follow the previous one, or a column index of 255 clears the
+alignment, and every enabled tributary of the port resynchronizes. While the
+line side is in lock but a frame start is missing, rows are counted from the
+column index.
+
+After alignment is reached, JC and slot bytes are used from the next frame
+start. A tributary's words are all stuff until the first multiframe start seen
+while aligned, because its accumulator position is not known before it.
+Accepted Cm and CnD values are kept when alignment is lost. Words of different
+tributaries have no defined order between them.
 
 Crossing FIFO
 ~~~~~~~~~~~~~

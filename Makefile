@@ -1,0 +1,96 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+NUM_THREADS ?= 8
+BUILD ?= build
+RTL_DIR ?= rtl
+SDC_gmpd_port ?= constraints/gmpd_port.sdc
+SDC_gmpd_top ?= constraints/gmpd_top.sdc
+ABC_SCRIPT ?= $(FLOW_HOME)/scripts/abc_area.script
+CLOCK_PERIOD_PS ?= 954
+
+RTL_FILES := $(RTL_DIR)/gmpd_pkg.sv $(filter-out $(RTL_DIR)/gmpd_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+PORT := $(BUILD)/gmpd_port
+TOP := $(BUILD)/gmpd_top
+ABSTRACT := $(PORT)/abstract/gmpd_port.lef $(PORT)/abstract/gmpd_port_slow.lib $(PORT)/abstract/gmpd_port_fast.lib
+
+export FLOW_HOME NUM_THREADS
+
+YOSYS := yosys -q -l
+OPENROAD := openroad -no_init -no_splash -exit -log
+
+.PHONY: all synth floorplan pdn place ci-place abstract clean FORCE
+all: place
+
+synth: $(PORT)/1_synth.v $(TOP)/1_synth.v
+floorplan: $(PORT)/2_floorplan.odb $(TOP)/2_floorplan.odb
+pdn: $(PORT)/3_pdn.odb $(TOP)/3_pdn.odb
+place: $(PORT)/4_place.odb $(TOP)/4_place.odb
+abstract: $(ABSTRACT)
+ci-place: $(PORT)/4_place_global.odb
+
+# A stamp holds the checksum of a stage's inputs and is rewritten only when
+# the checksum changes, so that a touched but unchanged file rebuilds nothing.
+define checksum
+	@mkdir -p $(@D)
+	@{ cat $(1); echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define timed
+	@mkdir -p $(@D)/logs
+	@start=$$(date +%s); $(1); echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(@D)/logs/stage_times.txt
+endef
+
+# partition and top, per level
+define level_rules
+$(BUILD)/$(1)/synth.sha: FORCE
+	$$(call checksum,$(RTL_FILES) flow/synth.tcl flow/platform.tcl $(ABC_SCRIPT),$(RTL_FILES) $(CLOCK_PERIOD_PS))
+
+$(BUILD)/$(1)/floorplan.sha: FORCE
+	$$(call checksum,flow/floorplan.tcl flow/platform.tcl flow/stage.tcl)
+
+$(BUILD)/$(1)/pdn.sha: FORCE
+	$$(call checksum,flow/pdn.tcl flow/platform.tcl flow/stage.tcl)
+
+$(BUILD)/$(1)/place.sha: FORCE
+	$$(call checksum,flow/place.tcl flow/scan.tcl flow/checks.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.sha
+	$$(call timed,LEVEL=$(1) BUILD_DIR=$$(@D) RTL_FILES="$(RTL_FILES)" BLACK_BOXES="$(BLACK_BOXES_$(1))" \
+	  ABC_SCRIPT=$(ABC_SCRIPT) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) $(YOSYS) $$(@D)/logs/1_synth.log -c flow/synth.tcl)
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/floorplan.sha $(FLOORPLAN_INPUTS_$(1))
+	$$(call timed,LEVEL=$(1) BUILD_DIR=$$(@D) $(OPENROAD) $$(@D)/logs/2_floorplan.log flow/floorplan.tcl)
+
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/pdn.sha
+	$$(call timed,LEVEL=$(1) BUILD_DIR=$$(@D) $(OPENROAD) $$(@D)/logs/3_pdn.log flow/pdn.tcl)
+
+$(BUILD)/$(1)/4_place_global.odb: $(BUILD)/$(1)/3_pdn.odb $(BUILD)/$(1)/place.sha $(PLACE_INPUTS_$(1))
+	$$(call timed,LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) PLACE_STEP=global $(OPENROAD) $$(@D)/logs/4_place_global.log flow/place.tcl)
+
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place_global.odb
+	$$(call timed,LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) PLACE_STEP=detail $(OPENROAD) $$(@D)/logs/4_place.log flow/place.tcl)
+endef
+
+BLACK_BOXES_gmpd_top := gmpd_port
+FLOORPLAN_INPUTS_gmpd_port := $(TOP)/1_synth.v
+FLOORPLAN_INPUTS_gmpd_top := $(PORT)/abstract/gmpd_port.lef
+PLACE_INPUTS_gmpd_top := $(ABSTRACT)
+
+$(foreach level,gmpd_port gmpd_top,$(eval $(call level_rules,$(level))))
+
+# partition views for the top, one session per corner
+$(PORT)/abstract.sha: FORCE
+	$(call checksum,flow/abstract.tcl flow/platform.tcl flow/stage.tcl $(SDC_gmpd_port),$(SDC_gmpd_port))
+
+$(PORT)/abstract/gmpd_port.lef: $(PORT)/4_place.odb $(PORT)/abstract.sha
+	$(call timed,LEVEL=gmpd_port BUILD_DIR=$(PORT) SDC_FILE=$(SDC_gmpd_port) VIEW=lef $(OPENROAD) $(PORT)/logs/5_abstract_lef.log flow/abstract.tcl)
+
+$(PORT)/abstract/gmpd_port_%.lib: $(PORT)/4_place.odb $(PORT)/abstract.sha
+	$(call timed,LEVEL=gmpd_port BUILD_DIR=$(PORT) SDC_FILE=$(SDC_gmpd_port) VIEW=$* $(OPENROAD) $(PORT)/logs/5_abstract_$*.log flow/abstract.tcl)
+
+clean:
+	rm -rf $(PORT) $(TOP)

@@ -1,0 +1,246 @@
+import random
+import unittest
+
+from model.gmpd_model import (
+    BEATS_PER_FRAME, FRAMES_PER_MULTIFRAME, LANES, PM, SLOTS, JcRecord, Slot,
+    crc5, crc8, demap, is_data, jc_bytes, jc_omfi, make_slot_map, map_frames,
+    slot_at, tributary_slots)
+
+
+def polynomial_remainder(value: int, width: int, polynomial: int, degree: int) -> int:
+    remainder = value << degree
+    for bit in reversed(range(degree, width + degree)):
+        if remainder >> bit & 1:
+            remainder ^= polynomial << (bit - degree)
+    return remainder
+
+
+def random_bytes(rng: random.Random):
+    while True:
+        yield rng.randrange(256)
+
+
+def random_slot_map(rng: random.Random, count: int, wrap: bool) -> list[Slot | None]:
+    free = list(range(1, SLOTS + 1))
+    assignment = {}
+    tributaries = rng.sample(range(10), count)
+    if wrap:
+        assignment[tributaries[0]] = [80, 1, 2, 3, 4, 5, 6, 7]
+        free = [slot for slot in free if slot not in assignment[tributaries[0]]]
+        tributaries = tributaries[1:]
+    for tributary in tributaries:
+        slots = rng.sample(free, 8)
+        assignment[tributary] = slots
+        free = [slot for slot in free if slot not in slots]
+    return make_slot_map(assignment)
+
+
+class CrcTest(unittest.TestCase):
+    def test_crc8_hand_values(self):
+        self.assertEqual(crc8(0x00, 0x00), 0x00)
+        self.assertEqual(crc8(0x00, 0x01), 0x0D)
+        self.assertEqual(crc8(0x00, 0x02), 0x1A)
+        self.assertEqual(crc8(0x00, 0x80), 0xAE)
+        self.assertEqual(crc8(0x01, 0x00), 0x51)
+        self.assertEqual(crc8(0x01, 0x80), 0xFF)
+
+    def test_crc5_hand_values(self):
+        self.assertEqual(crc5(0x000), 0x00)
+        self.assertEqual(crc5(0x001), 0x03)
+        self.assertEqual(crc5(0x002), 0x06)
+        self.assertEqual(crc5(0x010), 0x13)
+        self.assertEqual(crc5(0x200), 0x16)
+        self.assertEqual(crc5(0x3FF), 0x04)
+
+    def test_crc_against_division(self):
+        for cnd in range(1 << 10):
+            self.assertEqual(crc5(cnd), polynomial_remainder(cnd, 10, 0b100011, 5))
+        rng = random.Random(8)
+        for _ in range(2000):
+            value = rng.randrange(1 << 16)
+            self.assertEqual(crc8(value >> 8, value & 0xFF), polynomial_remainder(value, 16, 0b100001101, 8))
+
+    def test_jc_layout(self):
+        jc = jc_bytes(14651, 0x2A5, indicators=0b10)
+        self.assertEqual(jc[0], 0xE4)
+        self.assertEqual(jc[1], 0xEC | 0b10)
+        self.assertEqual(jc[2], crc8(0xE4, 0xEE))
+        self.assertEqual(jc[3], 0xA8)
+        self.assertEqual(jc[4], 0x28)
+        self.assertEqual(jc[5], crc5(0x2A5) << 3)
+
+
+class CalendarTest(unittest.TestCase):
+    def test_row_starts(self):
+        self.assertEqual([slot_at(row, 17) for row in (1, 2, 3, 4)], [1, 41, 1, 41])
+        self.assertIsNone(slot_at(1, 16))
+        self.assertIsNone(slot_at(4, 3817))
+        self.assertEqual(slot_at(4, 3816), 80)
+
+    def test_split_beat(self):
+        lanes = [slot_at(2, LANES * 3 + lane + 1) for lane in range(LANES)]
+        self.assertEqual(lanes, list(range(73, 81)) + list(range(1, 9)))
+
+    def test_illegal_maps(self):
+        with self.assertRaises(ValueError):
+            make_slot_map({0: [1, 2, 3, 4, 5, 6, 7]})
+        slot_map = make_slot_map({0: [1, 2, 3, 4, 5, 6, 7, 8]})
+        slot_map[0], slot_map[1] = slot_map[1], slot_map[0]
+        with self.assertRaises(ValueError):
+            tributary_slots(slot_map)
+
+
+class SigmaDeltaTest(unittest.TestCase):
+    def test_accumulator_matches_rule(self):
+        for cm in (0, 1, 7600, 14600, 14651, PM - 1, PM):
+            acc = 0
+            data = 0
+            for j in range(1, PM + 1):
+                total = acc + cm
+                wraps = total >= PM
+                acc = total - PM if wraps else total
+                self.assertEqual(wraps, is_data(j, cm))
+                data += wraps
+            self.assertEqual(data, cm)
+            self.assertEqual(acc, 0)
+
+
+class RoundTripTest(unittest.TestCase):
+    def run_case(self, seed: int, count: int, wrap: bool, skip_beats: int = 0, corrupt: bool = True):
+        rng = random.Random(seed)
+        slot_map = random_slot_map(rng, count, wrap)
+        owned = tributary_slots(slot_map)
+        jc_frames = {jc_omfi(slots): tributary for tributary, slots in owned.items()}
+
+        # no JC in the frames before alignment
+        clear = [omfi for omfi in range(30, 72) if not any((omfi + frame) in jc_frames for frame in range(8))]
+        start = rng.choice(clear)
+        frames = FRAMES_PER_MULTIFRAME - start + 2 * FRAMES_PER_MULTIFRAME + 10
+
+        cm_plan = {tributary: [rng.randint(14000, PM) for _ in range(4)] for tributary in owned}
+        cnd_plan = {tributary: rng.randrange(1 << 10) for tributary in owned}
+        order = [tributary for tributary, slots in owned.items() if SLOTS not in slots]
+        cm_plan[order[0]][1] = PM
+        cm_plan[order[1]][1] = 0
+        cm_plan[order[2]][1] = 1
+        cm_plan[order[3]][1] = 16000
+
+        stream_jc = [frame for frame in range(frames) if (start + frame) % FRAMES_PER_MULTIFRAME in jc_frames]
+        crc8_corrupt = frozenset(rng.sample(stream_jc, 3)) if corrupt else frozenset()
+        crc5_corrupt = frozenset(rng.sample(stream_jc, 3)) if corrupt else frozenset()
+        indicators = {frame: rng.randrange(4) for frame in range(frames)}
+
+        mapped = map_frames(slot_map, cm_plan, cnd_plan, {tributary: random_bytes(rng) for tributary in owned},
+                            frames, omfi=start, mfas=rng.randrange(256),
+                            crc8_corrupt=crc8_corrupt, crc5_corrupt=crc5_corrupt, indicators=indicators)
+        result = demap(mapped.beats[skip_beats:], slot_map)
+        frame_shift = 1 if skip_beats else 0
+
+        # data words
+        for tributary in owned:
+            self.assertEqual(len(result.words[tributary]), len(mapped.words[tributary]))
+            self.assertEqual(result.words[tributary], mapped.words[tributary])
+            self.assertEqual([word for owner, word in result.sequence if owner == tributary], mapped.words[tributary])
+            for multiframe in (1, 2):
+                self.assertEqual(mapped.word_counts[tributary][multiframe], mapped.cm_applied[tributary][multiframe] or 0)
+        self.assertGreater(sum(len(words) for words in mapped.words.values()), 0)
+        if wrap:
+            self.assertTrue(next(words for tributary, words in mapped.words.items() if SLOTS in owned[tributary]))
+        self.assertEqual(len(result.aligned_frames), 1)
+        self.assertLessEqual(result.aligned_frames[0], 5)
+
+        # justification control
+        for tributary, slots in owned.items():
+            expected = []
+            cnd_seen = None
+            applied = []
+            multiframe = 0
+            for frame in range(frames):
+                omfi = (start + frame) % FRAMES_PER_MULTIFRAME
+                if omfi == 0 and frame > 0:
+                    multiframe += 1
+                    applied.append((frame - frame_shift, mapped.cm_applied[tributary][multiframe], cnd_seen))
+                if omfi != jc_omfi(slots):
+                    continue
+                cm = cm_plan[tributary][multiframe]
+                cnd_accepted = frame not in crc5_corrupt
+                if cnd_accepted:
+                    cnd_seen = cnd_plan[tributary]
+                expected.append(JcRecord(frame - frame_shift, omfi, cm, cnd_plan[tributary],
+                                         frame not in crc8_corrupt and cm <= PM, cnd_accepted))
+            self.assertEqual(result.jc[tributary], expected)
+            self.assertEqual(result.applied[tributary], applied)
+            self.assertEqual(result.crc8_errors[tributary], sum(not record.cm_accepted for record in expected))
+            self.assertEqual(result.crc5_errors[tributary], sum(not record.cnd_accepted for record in expected))
+        above_pm = FRAMES_PER_MULTIFRAME - start + jc_omfi(owned[order[3]])
+        self.assertIn(JcRecord(above_pm - frame_shift, jc_omfi(owned[order[3]]), 16000, cnd_plan[order[3]], False,
+                               above_pm not in crc5_corrupt),
+                      result.jc[order[3]])
+        self.assertEqual(sum(result.crc8_errors.values()), len(crc8_corrupt | {above_pm}))
+        self.assertEqual(sum(result.crc5_errors.values()), len(crc5_corrupt))
+        return slot_map, mapped, result
+
+    def test_ten_tributaries_with_wrap(self):
+        self.run_case(seed=1, count=10, wrap=True)
+
+    def test_six_tributaries(self):
+        self.run_case(seed=2, count=6, wrap=False)
+
+    def test_start_inside_frame(self):
+        self.run_case(seed=3, count=8, wrap=True, skip_beats=500, corrupt=False)
+
+    def test_wrong_slot_map_mismatches(self):
+        slot_map, mapped, result = self.run_case(seed=4, count=5, wrap=True, corrupt=False)
+        owned = tributary_slots(slot_map)
+        tributary = next(tributary for tributary in owned if mapped.words[tributary])
+        free = next(slot for slot in range(SLOTS, 0, -1) if slot_map[slot - 1] is None)
+
+        # highest slot of one tributary moved to a free slot
+        assignment = dict(owned)
+        assignment[tributary] = owned[tributary][:-1] + [free]
+        moved = make_slot_map(assignment)
+        self.assertEqual(jc_omfi(assignment[tributary]), jc_omfi(owned[tributary]))
+        wrong_result = demap(mapped.beats, moved)
+        self.assertEqual(len(wrong_result.words[tributary]), len(mapped.words[tributary]))
+        self.assertNotEqual(wrong_result.words[tributary], mapped.words[tributary])
+
+    def test_payload_error_mismatches(self):
+        slot_map = make_slot_map({3: range(60, 68)})
+        mapped = map_frames(slot_map, {3: [15000, 15000]}, {3: 5}, {3: random_bytes(random.Random(5))}, 34, omfi=50)
+        beats = list(mapped.beats)
+        for index in range(31 * BEATS_PER_FRAME + 100, 31 * BEATS_PER_FRAME + 110):
+            sof, data = beats[index]
+            beats[index] = (sof, bytes(byte ^ 0x01 for byte in data))
+        self.assertTrue(mapped.words[3])
+        self.assertEqual(demap(mapped.beats, slot_map).words, mapped.words)
+        self.assertNotEqual(demap(beats, slot_map).words, mapped.words)
+
+    def test_jc_error_counted(self):
+        slot_map = make_slot_map({0: range(60, 68)})
+        mapped = map_frames(slot_map, {0: [15000, 15000]}, {0: 5}, {0: random_bytes(random.Random(6))}, 34, omfi=50)
+        beats = list(mapped.beats)
+        sof, data = beats[9 * BEATS_PER_FRAME]
+        beats[9 * BEATS_PER_FRAME] = (sof, data[:15] + bytes([data[15] ^ 0x20]))
+        result = demap(beats, slot_map)
+        self.assertEqual(result.crc8_errors[0], 1)
+        self.assertEqual(result.words[0], [])
+
+
+class LockTest(unittest.TestCase):
+    def test_lock_loss_and_realignment(self):
+        slot_map = make_slot_map({0: range(40, 48), 1: range(61, 76, 2)})
+        rng = random.Random(7)
+        mapped = map_frames(slot_map, {0: [14700, 14700], 1: [15100, 15100]}, {0: 1, 1: 2},
+                            {0: random_bytes(rng), 1: random_bytes(rng)}, 64, omfi=20)
+        cut = 6 * BEATS_PER_FRAME + 300
+        beats = mapped.beats[:cut] + mapped.beats[cut + 100:]
+        result = demap(beats, slot_map)
+        self.assertEqual(result.lock_losses, 1)
+        self.assertEqual(len(result.aligned_frames), 2)
+        self.assertLess(result.aligned_frames[1], 39 - 20)
+        self.assertEqual(result.words, mapped.words)
+        self.assertEqual(len(result.words[0]), 14700 * 4 * 190 // PM)
+
+
+if __name__ == "__main__":
+    unittest.main()
