@@ -11,7 +11,8 @@ Top ports
 
 ``<k>`` is the port number, 0 to 3. Input and output delays are given as a
 share of their clock's period, counted from the mean clock arrival at the
-registers.
+registers. The top has no line-domain register, so the line budgets count from
+the edge at the ``line<k>_clk`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -414,8 +415,9 @@ Where requests meet
        accesses end in an error until it ends
    * - filter-state row
      - two records of one tributary
-     - a record of a tributary comes at most once every 40 cycles, longer than
-       the filter pipeline, so the second record reads the first one's state
+     - a record of a tributary comes at most once every 4 x ``TRIBUTARIES``
+       cycles (24 at the smallest size), longer than the filter pipeline, so
+       the second record reads the first one's state
    * - tributary credits
      - a credit return and a beat of the same tributary in one cycle
      - both are counted, the count is unchanged

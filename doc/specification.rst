@@ -84,7 +84,7 @@ and the far side's clear through its own synchronizer.
      - clears
      - after release
    * - ``core_rst_n``
-     - 8 core cycles and 8 cycles of each line clock (7.0 ns at the nominal rates, 7.33 ns with the line clocks at -20 ppm)
+     - 8 core cycles and 8 cycles of each line clock (9.16 ns, set by the line clocks)
      - core side of every partition, the top's core logic, the write side of every crossing FIFO
      - the top writes zero to all 128 rows of its three SRAMs (128 core cycles starting 4 cycles after release). Loop filter, counter flushes and APB accesses to core-side state wait for that walk. ``sw<k>_ready`` rises when the walk ends.
    * - ``line<k>_rst_n``
@@ -314,6 +314,11 @@ leave every cycle. A due beat whose tributary has no credit is kept in a count
 of up to 255 due beats and sent when credit returns. It never holds up another
 tributary.
 
+An ODU2 writes about 0.150 words a core cycle, so a tributary running at its
+target fill of 12 words absorbs a credit stall of about 80 core cycles. A
+longer stall fills its 24 words, and the next data word overflows and
+resynchronizes the tributary.
+
 Each ``sw_credit_valid`` pulse returns one credit to ``sw_credit_trib``. The
 port holds up to 255 credits a tributary. The switch grants its credit pool
 after ``sw_ready`` rises, and never more than 255 a tributary.
@@ -343,8 +348,12 @@ both overflow and underflow are counted.
 Status, increments and event flushes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every 4 core cycles ``port_status`` sends the next enabled tributary's record
-on the ``st_`` bus: phase error, hold bit, current Cm and CnD. The top answers
+Every 4 core cycles ``port_status`` takes the next tributary number in turn
+(0 to ``TRIBUTARIES`` - 1) and, when that tributary is enabled, sends its record
+on the ``st_`` bus: phase error, hold bit, current Cm and CnD. A tributary's
+record therefore comes at most once every 4 x ``TRIBUTARIES`` cycles (24 at the
+smallest size), and the loop filter's read-modify-write of a state row must
+take fewer cycles than that. The top answers
 with the tributary's next increment on the ``inc_`` bus some cycles later, and
 the partition applies it at once. Until its first increment a tributary's
 increment is zero.

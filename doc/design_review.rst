@@ -1,0 +1,181 @@
+Ennadai-GMPD design review
+==========================
+
+Each row is a fault found by working a concrete case through the design before
+its implementation, with the fix now in force and the test or run that covers
+it. Sections named in the table are those of the Ennadai-GMPD specification,
+the Ennadai-GMPD interface and the Ennadai-GMPD implementation plan. Bench runs
+are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 32 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Where a round ends inside a beat, lanes 0 to 7 carry slots 73 to 80 of
+       one round and lanes 8 to 15 slots 1 to 8 of the next. A tributary on
+       slots 1 to 7 and 80 then gets byte 7 of one word and bytes 0 to 6 of
+       the next in the same beat, and a single assembly word mixes them.
+     - serious
+     - ``byte_steer`` marks each lane as closing or opening a word.
+       ``eb_write`` loads the holding word from the assembly word merged with
+       the closing bytes, and the opening bytes start the cleared assembly
+       word. The holding word is loaded at cycle 2, inside the seven-cycle
+       bound (specification, Byte steering and elastic-buffer write).
+     - ``+test=slot_maps``, with non-contiguous slot maps and a tributary whose
+       slots wrap from 80 to 1, checked byte for byte against the reference
+       model.
+   * - R2
+     - Credits are withheld from one tributary at 12 of its 24 words. At 0.150
+       words a cycle its buffer is full in about 80 core cycles, and the
+       filter sees 12 words of error although the tributary clock has not
+       moved. The integral then keeps the rate high after credits return.
+     - serious
+     - The phase error counts words written against beats made due, which
+       credits cannot move. A due beat without credit waits in a
+       per-tributary count and never holds up another tributary
+       (specification, Readout and Phase error).
+     - ``+test=credits``, with credits withheld from one tributary. The other
+       tributaries' output must be unchanged and the increments must not
+       move.
+   * - R3
+     - During a core reset the FIFOs are empty, so a clock gate enabled by
+       beat valid stays closed and its registers leave reset with old
+       contents. A stale holding word can reach a bank in the first cycle
+       after reset.
+     - serious
+     - ``gmpd_clock_gate`` is held open while its domain is in reset, and the
+       minimum reset lengths count its latch cycle (specification, Clocks,
+       modes and resets).
+     - The four-state Icarus reset simulation (no unknown control output
+       after each reset), and ``+test=core_reset`` in mid-traffic, checking
+       the first words after it.
+   * - R4
+     - Reset reaches registers only. A random integrator left in the
+       filter-state SRAM gives an increment near 0 or 2^32, so a buffer empties
+       or overflows at once, and APB reads return random counts.
+     - serious
+     - After a core reset a walk writes zero to all 128 rows of the three
+       SRAMs. The filter and the APB counter accesses wait for it, and
+       ``sw<k>_ready`` stays low until it ends (specification, SRAM clear walk
+       and Minimum reset lengths).
+     - Sign-off gate-level simulation from random and all-ones starts, and
+       ``+test=core_reset`` reading every counter in the first cycle after the
+       walk.
+   * - R5
+     - A tributary has 3 beats inside the switch when the core alone is reset.
+       Credits returned during the reset are refused, so afterwards the port
+       holds none while the switch believes it holds its pool, and the
+       tributary never sends again.
+     - serious
+     - ``sw<k>_ready`` is low while the core side of port k is in reset or
+       walking its SRAMs, credits presented then are ignored, and the switch
+       grants its pool afresh after ``sw<k>_ready`` rises (interface, Switch
+       protocol). The integration notes state this duty of the switch.
+     - ``+test=core_reset`` with beats and credits in flight. Every tributary
+       must resume.
+   * - R6
+     - The FIFO read pointer can change every 954.2 ps but its Gray bus was
+       bound at 1144.79 ps. With 1,100 ps on one bit and 50 ps on another, a
+       line edge can see bits of two different pointer values, and near full
+       an unread beat is overwritten without a slip.
+     - serious
+     - Every Gray bus is bound by the shorter of its source and destination
+       periods, 954.2 ps for both FIFO pointer buses (implementation plan,
+       Crossings).
+     - Sign-off constrained and exceptions checks, and the bound read back
+       from the timing reports of both levels.
+   * - R7
+     - The top has no line-domain register, so its line budgets count from the
+       clock pin. ``line<k>_lock`` and ``line<k>_slip`` must reach their pins
+       within 366.3 ps of that edge, tree included, and the hold need at the
+       FIFO macros grows from 63 ps with no tree to about 142 ps at FF.
+     - serious
+     - ``line_clk`` enters at the middle of the partition's west edge among
+       the line pins. The line tree to the FIFO macros and the lock and slip
+       flops is kept to about 150 ps at SS, and three delay cells on each line
+       input cover the hold (implementation plan, Clock trees and Line bus).
+     - Top-level timing in both modes and the project's flat timing across
+       the hierarchy, with the line insertion delay and the cross-domain
+       hold-buffer area reported.
+   * - R8
+     - A 160 x 320 µm die with 10 µm strips left the top about 15,700 µm² for
+       its own 3,044 µm² of cells and SRAMs, under 20% utilization.
+     - serious
+     - Utilization is 52% at each level, each over its own free area. The die
+       is 144.99 x 288.63 µm, the partitions abut in pairs and the top region
+       is 33.21 µm tall between ports 1 and 2 (implementation plan, Sizes).
+     - The project's floorplan script reports each level's utilization and
+       widest channel after placement, and CI holds them to the
+       implementation plan.
+   * - R9
+     - All pins of ``fakeregfile_32x46`` lie on one edge on M4, and the
+       partition has no horizontal layer above M4. Facing east, the FIFO
+       column left about 12 µm of the west edge for 134 line pins, and every
+       line bit went round the column, about 55 µm more wire on the line bus.
+     - minor
+     - The FIFO macros are placed R0 with their pins toward the west edge,
+       5.00 µm in, and the port buffers and delay cells stand in the gap. The
+       read bus takes the detour instead, with 660.6 ps for it
+       (implementation plan, Partition).
+     - The partition placement run, with the line input slack at SS and the
+       layout picture.
+   * - R10
+     - The interface pins of ports 0 and 3 face the neighbouring partition,
+       so their buses and clock cross it on M6 and M7 with no repeater, 63 µm
+       further than those of ports 1 and 2.
+     - minor
+     - None to the placement, which keeps one partition layout. The long route
+       is stated, the partition's budgets come from the worst copy (setup from
+       ports 0 and 3, hold from ports 1 and 2), and the top registers each bus
+       at its own edge (implementation plan, Top and Partition ports).
+     - Top-level timing of the interface buses of all four ports, and the
+       project's flat timing across the hierarchy.
+   * - C1
+     - After a line outage the phase error no longer matches the buffer fill.
+       A tributary holds 12 words when its line is reset for 1 µs. About 78
+       beats fall due in that time and only 6 have data, so the loss can
+       become permanent.
+     - serious
+     - On lost alignment, overflow or underflow the tributary is
+       resynchronized. Its buffer, due count and accumulator are cleared, the
+       accumulator stops and the filter holds its state. It restarts at 12
+       words with the phase error set to zero (specification, Tributary
+       resynchronization).
+     - ``+test=line_reset``, with the line reset alone in mid-traffic.
+       Paced readout must resume from half fill.
+   * - C2
+     - An asynchronous reset assertion reaches synchronous resets and
+       clock-gate enables at an arbitrary time. An APB reset just before the
+       edge that launches a configuration write clears the address but leaves
+       the request set, and the core writes address 0.
+     - serious
+     - Every reset synchronizer is followed by two plain flip-flops, whose
+       output alone is used as the synchronous reset and the gate force-open.
+       The minimum reset lengths include them (specification, Clocks, modes
+       and resets, and Minimum reset lengths).
+     - ``+test=apb_reset``, sweeping the APB reset across every cycle of a
+       configuration write. The write must complete correctly or not at all.
+   * - C3
+     - The phase error subtracted 16-byte beats from 8-byte words, so the loop
+       settled at twice the rate and the output followed the line's gaps.
+     - serious
+     - The phase error is words written minus twice the beats made due
+       (specification, Phase error).
+     - ``+test=workload``, the sustained workload, checking the spacing of
+       each tributary's output beats and its fill near 12 words.
+   * - C4
+     - After a reset of the APB domain alone the register file read back
+       values that the core was not using, and after a core reset alone the
+       reverse.
+     - serious
+     - Configuration lives only in the core domain and reads back from there.
+       ``STATUS.core_reset`` is set by a core reset and tells software to write
+       the configuration again (specification, Clocks, modes and resets).
+     - ``+test=core_reset`` and ``+test=apb_reset``, each reading the
+       configuration back after its reset.

@@ -1,0 +1,894 @@
+Ennadai-GMPD implementation plan
+================================
+
+Ennadai-GMPD is built in ASAP7 as two levels. The port partition ``gmpd_port``
+is hardened once and placed four times in the top ``gmpd_top``, which adds the
+loop filter that serves all 40 tributaries, the counters, the APB slave and
+three SRAMs. Inside each partition the data flows from west to east. Line beats
+enter at the west edge on the line clock, cross to the core clock in the FIFO
+macros, are demapped and buffered in the middle and east of the partition, and
+leave at the east edge toward the switch. Behaviour is given in the
+Ennadai-GMPD specification, and ports and registers in the Ennadai-GMPD
+interface.
+
+A figure marked (estimate) rests on the cell-count estimates, on delays read
+from the kit's Liberty tables at a typical slew and load, or on the
+typical-only SRAM views. Each is replaced by the measured figure, with the name
+of the run that measured it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - orientation
+     - sign-off configuration
+   * - port partition
+     - ``gmpd_port``
+     - ``u_port0`` to ``u_port3``
+     - R0 for ports 0 and 1, MX for ports 2 and 3
+     - ``gmpd_port``
+   * - top
+     - ``gmpd_top``
+     - the die
+     - R0
+     - ``gmpd_top``
+
+The partition is instantiated with no parameter override, so the four copies
+share one layout, one abstract and one set of boundary budgets. Those budgets
+are taken from the worst copy (see Timing budgets).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - source
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - insertion delay
+     - skew
+   * - ``core_clk``
+     - ``core_clk`` pin, system PLL
+     - 954.2 ps
+     - 28.6 ps
+     - 8 ps
+     - at most 595 ps
+     - at most 100 ps
+   * - ``line0_clk`` to ``line3_clk`` (``line_clk`` in the partition)
+     - ``line<k>_clk`` pin, DSP of port k
+     - 1144.79 ps
+     - 34.3 ps
+     - 8 ps
+     - at most 350 ps
+     - at most 80 ps
+   * - ``apb_clk``
+     - ``apb_clk`` pin
+     - 5.0 ns
+     - 150 ps
+     - 8 ps
+     - no limit
+     - no limit
+   * - every clock in ``shift``
+     - tester, at every clock pin
+     - 10 ns
+     - 300 ps
+     - 8 ps
+     - as in ``func``
+     - as in ``func``
+
+Setup uncertainty is 3% of each period. Two modes are timed. In ``func`` the
+clocks run at the periods above and ``scan_en`` is 0 by case analysis. In
+``shift`` ``scan_en`` is 1 by case analysis and the tester drives every clock
+port at 100 MHz. There is no scan clock and no clock multiplexer, and every
+chain stays inside one clock domain. Both modes are timed at SS 0.63 V 100 °C
+with maximum RC and at FF with minimum RC. Cells and nets take a 5% derate,
+early and late. The SRAM macros take 10%, because their Liberty is typical
+only.
+
+Crossings
+~~~~~~~~~
+
+The three domains are asynchronous and no clock groups are declared. Each
+crossing keeps a bound by ``set_max_delay -ignore_clock_latency``, and its hold
+check is removed by ``set_false_path -hold`` on the same paths. A Gray pointer
+bus is bound by the shorter of its source and destination periods, and every
+other crossing by one destination period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+     - bound
+   * - FIFO write pointer (Gray, 6 bits)
+     - ``line_clk``
+     - ``core_clk``
+     - 954.2 ps
+   * - FIFO read pointer (Gray, 6 bits)
+     - ``core_clk``
+     - ``line_clk``
+     - 954.2 ps
+   * - line lock to ``PORT_STATUS``
+     - ``line_clk``
+     - ``core_clk``
+     - 954.2 ps
+   * - APB request, address and write data
+     - ``apb_clk``
+     - ``core_clk``
+     - 954.2 ps
+   * - APB acknowledge and read data, ``apb_irq``
+     - ``core_clk``
+     - ``apb_clk``
+     - 5.0 ns
+   * - raw reset inputs to their synchronizers, the FIFO clear among them
+     - asynchronous
+     - the synchronizer's clock
+     - one period of that clock
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+Utilization is 52% at each level. At the partition it is the partition's cells
+and macros over its core area. At the top it is the top's own cells and macros
+over its core area less the four partition outlines. The cell estimates are
+about 0.14 µm² a cell, 26,000 cells a partition and 14,000 at the top. Macro
+sizes are those of the kit's LEF views: ``fakeregfile_32x46`` 6.08 x 16.8 µm,
+``fakeregfile_128x64`` 8.36 x 33.6 µm and ``fakeram7_128x64`` 16.72 x 21.6 µm.
+Every size in this section is an estimate until the first synthesis of each
+level, and is then recomputed by the same rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - partition
+     - top
+   * - standard cells
+     - 26,000 x 0.14 = 3,640.0 µm²
+     - 14,000 x 0.14 = 1,960.0 µm²
+   * - macros
+     - 3 x 102.14 + 2 x 280.90 = 868.2 µm²
+     - 3 x 361.15 = 1,083.5 µm²
+   * - cells and macros
+     - 4,508.2 µm²
+     - 3,043.5 µm²
+   * - area needed at 52%
+     - 8,669.7 µm²
+     - 5,852.8 µm²
+   * - area provided
+     - core 139.59 x 62.10 = 8,668.5 µm²
+     - 41,381.3 - 4 x 8,887.53 = 5,831.2 µm²
+   * - utilization
+     - 52.0%
+     - 52.2%
+
+The partition core is 230 rows (62.10 µm) by 2,585 sites (139.59 µm). The even
+row count puts the same supply rail on the north and south edges of the core,
+so the R0 and MX copies present the same rail to their neighbours. The outline
+adds 0.54 µm (two rows, ten sites) on every side to keep the cells of abutting
+partitions apart, and measures 140.67 x 63.18 µm (8,887.5 µm²).
+
+The die is 144.99 µm wide, the partition outline plus a 2.16 µm strip on the
+west and east sides. Its height stacks a 2.16 µm strip at the south, four
+partition outlines (4 x 63.18 = 252.72 µm), the top region and the top's 0.54
+µm core margin at the north: 2.16 + 252.72 + 33.21 + 0.54 = 288.63 µm. The
+partition's row count and the height of the top region are the two free
+choices. With 230 rows the die is 1.99 times as tall as it is wide, and a top
+region of 123 rows (33.21 µm) brings the top to 52.2%. The top's core is the
+die less a 0.54 µm margin, 143.91 x 287.55 µm.
+
+.. list-table:: Top area outside the partitions
+   :header-rows: 1
+
+   * - part
+     - size
+     - area
+   * - top region
+     - 140.67 x 33.21 µm
+     - 4,671.65 µm²
+   * - west and east strips (rows only)
+     - 2 x 1.62 x 287.55 µm
+     - 931.66 µm²
+   * - south strip (rows only)
+     - 140.67 x 1.62 µm
+     - 227.89 µm²
+   * - total
+     -
+     - 5,831.20 µm²
+
+The strips hold only port buffers and routing. A strip's 1.62 µm of rows takes
+four ``BUFx4_ASAP7_75t_R`` (seven sites each) side by side, which gives 936
+places along each partition for its 134 line or 139 switch buffers. The 1,206
+port buffers take 123.1 µm² (estimate), and the rest of the top's cells
+(1,836.9 µm²) stand in the top region. There they fill 55% of the area beside
+the SRAMs and their halos (4,671.7 - 3 x 448.6 = 3,325.9 µm²), above the level's
+figure because the strips stay nearly empty. The top region is therefore the
+densest area of the design. If it congests it grows by whole rows, each of
+which adds 38.0 µm² and lowers the top's utilization by about 0.35 points.
+
+The strips are the top's only channels, 2.16 µm wide against the limit of 12
+µm. The top region holds the top's logic and SRAMs and is not a channel.
+Partitions abut in pairs (ports 0 and 1, ports 2 and 3) with no channel
+between them.
+
+Partition
+~~~~~~~~~
+
+Coordinates below are in the partition's own frame (R0), from the south-west
+corner of its outline, and give each macro's lower-left corner. The core spans
+x = 0.54 to 140.13 µm and y = 0.54 to 62.64 µm. Every macro has a placement
+halo of 1.08 µm on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - use
+     - orientation
+     - x
+     - y
+   * - ``fakeregfile_32x46``
+     - crossing FIFO, three in a column
+     - R0
+     - 5.00 µm
+     - 2.49, 23.19 and 43.89 µm
+   * - ``fakeregfile_128x64``
+     - elastic buffer, bank 0
+     - R0
+     - 95.00 µm
+     - 29.04 µm
+   * - ``fakeregfile_128x64``
+     - elastic buffer, bank 1
+     - R0
+     - 113.36 µm
+     - 0.54 µm
+
+All signal pins of the three macro types lie on one edge (x = 0 in the LEF) on
+M4, and the macros obstruct M1 to M4. The partition has no horizontal layer
+above M4, so no signal can cross a macro from west to east.
+
+The FIFO macros are placed R0 so that their pins face the line pins across a
+gap of 5.00 µm from the outline. Each line bit then runs straight from its pin
+through its port buffer and delay cells to the macro, and nothing else stands
+in the way of the line bus, which has about 400 ps at SS (see Line bus). The
+pins of the bits that a macro stores are placed level with that macro. The
+macros are spread evenly over the core height, each centred in its third, with
+3.90 µm between them and 1.95 µm at each end. The gap west of the column has
+3.38 µm of rows (5.00 - 0.54 - 1.08) over the 62.10 µm height, 209.9 µm². It
+holds the line port buffers, the line delay cells, ``line_write`` with the
+``line_lock`` and ``line_slip`` flops, the line side's synchronizers and the
+FIFO read-address flops, which stand at the macro pins. These take about 93
+µm², 44% of the gap (estimate).
+
+The FIFO read bus (138 bits) leaves each macro westward into the same gap and
+turns east through the gaps between the macros and around the ends of the
+column. It has 954.2 - 28.6 - 240.0 - 25 = 660.6 ps for that detour, where
+240.0 ps is the macro's clock-to-output of 218 ps with the 10% derate and 25 ps
+is allowed for the setup of the beat register (16 ps in the kit's Liberty at
+SS).
+
+``frame_track``, ``overhead``, ``slot_calendar``, ``sigma_delta``,
+``byte_steer`` and ``eb_write`` follow the FIFO column eastward.
+``port_status`` and the configuration registers stand along the south edge,
+beside the ``st_``, ``inc_``, ``ev_`` and ``cfg_`` pins. The elastic-buffer
+banks stand in the east half with their pins facing ``eb_write``. Bank 0 lies
+against the north edge of the core and bank 1 against the south edge, 10 µm
+east of bank 0. Only 5.1 µm of bank 1's pin edge (y = 29.04 to 34.14 µm) faces
+the back of bank 0, and the 10 µm gap carries those signals and the read data
+of both banks. The read data turn east north of bank 1 to ``readout`` and
+``phase_acc``, which fill the 17.3 µm between bank 1 and the east edge beside
+the switch pins, and the rows north of bank 1. The banks' position splits the
+rows between the logic west of them, about three quarters of the partition's
+cells, and the logic east of them, about a quarter. The west part then has
+5,077 µm² of rows at about 54% and the east part about 1,790 µm² at about 51%
+(estimate).
+
+Top
+~~~
+
+Coordinates below are die coordinates from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - outline, y range
+     - edge with the interface pins
+   * - ``u_port0``
+     - R0
+     - 224.91 to 288.09 µm
+     - y = 224.91 µm, facing ``u_port1``
+   * - ``u_port1``
+     - R0
+     - 161.73 to 224.91 µm
+     - y = 161.73 µm, facing the top region
+   * - top region
+     -
+     - 128.52 to 161.73 µm
+     -
+   * - ``u_port2``
+     - MX
+     - 65.34 to 128.52 µm
+     - y = 128.52 µm, facing the top region
+   * - ``u_port3``
+     - MX
+     - 2.16 to 65.34 µm
+     - y = 65.34 µm, facing ``u_port2``
+
+Every partition spans x = 2.16 to 142.83 µm. Placing ports 2 and 3 MX turns
+their interface edge north, so the ``st_``, ``inc_``, ``ev_``, ``cfg_``,
+``core_clk`` and ``scan_`` pins of every partition lie on the edge toward the
+top region. Those of ports 0 and 3 cannot reach it directly. Their buses and
+``core_clk`` cross the neighbouring partition on M6 and M7 with no repeater,
+63.18 µm further than those of ports 1 and 2, and up to about 75 µm in all to
+the register that takes them. The top registers each partition bus at the edge
+of the top region where it arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - orientation
+     - x
+     - y
+     - pins face
+   * - filter state
+     - MY
+     - 24.00 µm
+     - 134.33 µm
+     - the loop filter, east of it
+   * - error counters
+     - MY
+     - 80.00 µm
+     - 134.33 µm
+     - the counter logic, east of it
+   * - traffic counters
+     - R0
+     - 118.00 µm
+     - 134.33 µm
+     - the counter logic, west of it
+
+The SRAMs are centred in the height of the top region, which leaves bands of
+5.8 µm above and below them for the registers that take the partition buses.
+The loop filter and the core clock root stand between the filter-state and
+error-counter SRAMs, with the root at x = 72.5 µm in the middle of the
+region's height, equally far from ports 1 and 2. The counter read-modify-write
+logic stands between the two counter SRAMs, and the APB slave and its bridge
+at the west end of the region beside ``core_clk`` and ``core_rst_n``. The top
+routes over the SRAMs on M5 to M7.
+
+Pins
+~~~~
+
+.. list-table:: Partition pins, own frame
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - count
+   * - west
+     - M4
+     - ``line_`` pins, ``line_clk`` at the middle of the edge
+     - 134
+   * - east
+     - M4
+     - ``sw_`` pins
+     - 139
+   * - south
+     - M5
+     - ``st_``, ``inc_``, ``ev_``, ``cfg_``, ``scan_`` pins, ``core_clk`` at
+       the middle of the edge, ``core_rst_n``
+     - 195
+   * - north
+     -
+     - none
+     - 0
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - count
+   * - west
+     - M4
+     - ``line<k>_`` pins beside ``u_port<k>``, each level with the partition
+       pin it feeds. ``core_clk`` and ``core_rst_n`` at the top region
+     - 538
+   * - east
+     - M4
+     - ``sw<k>_`` pins beside ``u_port<k>``, each level with the partition pin
+       it feeds
+     - 556
+   * - south
+     - M5
+     - ``apb_`` pins in the west half, ``scan_`` pins in the east half
+     - 112
+   * - north
+     -
+     - none
+     - 0
+
+The line ports are therefore stacked on the west edge in port order from the
+north. The partition's ``core_clk`` pin lies at x = 72.5 µm in die coordinates,
+below or above the clock root.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - clocks
+     - power
+     - supply pins
+   * - partition
+     - M2 to M5
+     - M4 and M5
+     - M1 and M2 rails, M5 straps
+     - M5 straps
+   * - top
+     - M2 to M7, only M6 and M7 over the partitions
+     - M6 and M7 trunks, M4 and M5 leaves
+     - M1 and M2 rails, M5 straps, M8 and M9 mesh, V5 to V7 stacks
+     - M9 straps
+
+The partition's abstract obstructs M1 to M5 over its whole outline.
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - use
+     - width
+     - pitch
+   * - both
+     - M1, M2
+     - rails along every row
+     - 0.018 µm
+     - 0.54 µm for each net
+   * - both
+     - M5
+     - vertical straps in VDD and VSS pairs 0.072 µm apart, also over the
+       macros
+     - 0.12 µm
+     - 5.4 µm
+   * - top
+     - M6, M7
+     - via stacks only, from each M8 strap down to every M5 strap it crosses
+     -
+     -
+   * - top
+     - M8
+     - horizontal straps
+     - 0.48 µm
+     - 10.8 µm
+   * - top
+     - M9
+     - vertical straps, the top's supply pins
+     - 0.48 µm
+     - 10.8 µm
+
+The M5 straps are the partition's supply pins. The macros bring their supply
+out as M4 stripes across their full width, and the M5 straps join them with V4
+vias. A 6.08 µm FIFO macro has 5.89 µm between the ends of its stripes and
+always catches one whole strap pair (0.312 µm wide at a 5.4 µm pitch). Keeping
+M6 and M7 to stacks leaves them free for the buses that cross the partitions.
+
+The static IR-drop limit of 3% for each rail is divided between the levels,
+since their drops add. The sign-off power corner is the typical one at 0.70 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 0.70 V
+     - from
+     - to
+   * - partition
+     - 1%
+     - 7 mV
+     - its M5 supply pins
+     - every cell and macro supply pin
+   * - top
+     - 2%
+     - 14 mV
+     - its M9 supply pins
+     - the partitions' M5 pins and every top cell and SRAM supply pin
+
+Each macro is taken at the specification's power: ``fakeregfile_32x46`` 0.8 mW
+(1.14 mA), ``fakeregfile_128x64`` 1.2 mW (1.71 mA) and ``fakeram7_128x64`` 1.2
+mW (1.71 mA). A partition's macros draw 3 x 0.8 + 2 x 1.2 = 4.8 mW and the
+top's 3 x 1.2 = 3.6 mW, 22.8 mW over the die. Cell power is not known before
+the first power run. At an assumed 25 mW of cell power a partition (estimate),
+the cells draw 4.8 µA/µm² over the 7,447 µm² left beside the macros and their
+halos. The drop along the M1 and M2 rails midway between straps is then 0.26
+mV and the drop in the V2 to V4 stack at each strap crossing about 0.65 mV,
+under 1 mV of the partition's 7 mV (estimate, from the kit's layer and via
+resistances). The top's drop is first measured by the sign-off IR check.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - limit, insertion and skew
+     - top part
+     - partition part
+     - total at SS
+   * - ``core_clk``
+     - 595 ps, 100 ps
+     - pin to partition pins, at most 200 ps (170 ps, estimate)
+     - at most 330 ps (280 ps, estimate)
+     - 450 ps (estimate)
+   * - ``line<k>_clk``
+     - 350 ps, 80 ps
+     - one strip buffer, 40 ps (estimate)
+     - 110 ps to the FIFO macros and the ``line_lock`` and ``line_slip``
+       flops (estimate)
+     - about 150 ps to those sinks
+   * - ``apb_clk``
+     - none
+     - south pin to the APB slave
+     -
+     - about 150 ps (estimate)
+
+Core clock. ``core_clk`` enters on the west edge at the middle of the top
+region and runs 72.5 µm on M6 and M7 to the root at the centre of the region.
+From the root the branches reach the partitions' ``core_clk`` pins 16.6 µm
+away for ports 1 and 2 and 79.8 µm away for ports 0 and 3. The branches of
+ports 1 and 2 are padded to match. The top's tree takes each partition's
+``core_clk`` pin as a sink with the partition's measured insertion delay, and
+its own registers hang from a branch with delay buffers ahead of their
+fan-out, so that they match the partitions' leaves. Without that match the
+switch ports would lose the difference between the top's and the partitions'
+insertion delays, about 250 ps (estimate), from their 45% budget. The skew
+limit of 100 ps is divided into 50 ps among the registers of a partition, 20
+ps between the four partition pins, and 30 ps between the top's registers and
+the partitions' mean.
+
+Macro clock pins on the core clock (the FIFO read side, both elastic-buffer
+banks and the top's SRAMs) hang on a tap about 30 ps earlier at FF than the
+flops that launch into them (about 60 ps at SS). The skew limit applies to
+registers, and this offset is reported apart. See Hold for its derivation.
+
+Line clock. The only line-domain cell of the top is one buffer in the west
+strip between ``line<k>_clk`` and the partition's ``line_clk`` pin, which
+stands at the middle of the partition's west edge. Inside the partition the
+tree stays in the west gap. The FIFO macros' write clocks take the first tap,
+the ``line_lock`` and ``line_slip`` flops the next, and the rest of
+``line_write`` the level after. The tree is kept to about 150 ps at SS from
+the top's pin to the FIFO macros and the lock and slip flops, well under the
+350 ps limit, because every picosecond of it adds to hold at the FIFO macros
+and to the lock and slip output path.
+
+APB clock. ``apb_clk`` enters on the south edge and crosses ports 3 and 2 on M7
+to the APB slave at the west end of the top region.
+
+In ``shift`` the same trees carry the tester's clocks. Clock gates are held
+open by ``scan_en``.
+
+Timing budgets
+--------------
+
+Top ports
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - counted from
+     - input delay, max and min
+     - output delay, max and min
+   * - ``line<k>_data``, ``line<k>_valid``, ``line<k>_sof``
+     - ``line<k>_clk``
+     - the edge at the ``line<k>_clk`` pin
+     - 0.65 x 1144.79 = 744.1 ps, 0 ps
+     -
+   * - ``line<k>_lock``, ``line<k>_slip``
+     - ``line<k>_clk``
+     - the edge at the ``line<k>_clk`` pin
+     -
+     - 744.1 ps, 0 ps
+   * - ``sw<k>_`` ports
+     - ``core_clk``
+     - the mean arrival at the top's core registers
+     - 0.45 x 954.2 = 429.4 ps, 0 ps
+     - 429.4 ps, 0 ps
+   * - ``apb_`` ports but ``apb_clk`` and ``apb_rst_n``
+     - ``apb_clk``
+     - the mean arrival at the APB registers
+     - 0.50 x 5.0 ns = 2.5 ns, 0 ps
+     - 2.5 ns, 0 ps
+   * - ``scan_in``, ``scan_out`` (``shift``)
+     - the clock of each chain
+     - the mean arrival at that clock's registers
+     - 0.50 x 10 ns = 5.0 ns, 0 ps
+     - 5.0 ns, 0 ps
+   * - ``core_rst_n``, ``line<k>_rst_n``, ``apb_rst_n``
+     - asynchronous
+     -
+     - bound of one period of each clock that takes them
+     -
+
+Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R``, and every
+output carries 5 fF.
+
+The top has no line-domain register, so its line budgets count from the edge at
+the clock pin and the partition's line insertion delay is spent inside them.
+The ``line<k>_lock`` and ``line<k>_slip`` outputs must reach their pins
+1144.79 - 744.11 - 34.34 = 366.34 ps after that edge. With the late derate, the
+planned path takes 42 ps in the strip's clock buffer, 115.5 ps in the
+partition's line tree, 91.4 ps in the flop's clock-to-output and 42 ps in each
+of the partition's and the strip's output buffers. That is 332.9 ps, which
+leaves 33.4 ps (estimate).
+
+The switch ports have no register at the top either. Because the top's
+registers match the partitions' leaves, the mean arrival at the top's core
+registers is also the partitions' mean, within the 30 ps allowed above.
+
+Line bus
+~~~~~~~~
+
+A line input may arrive 744.1 ps after the edge at the ``line<k>_clk`` pin,
+which leaves 1144.79 - 744.11 = 400.68 ps to the FIFO macros before the clock
+tree is counted. At SS the tree to the macros (150 ps, 142.5 ps with the early
+derate) adds time, and the macro setup (50 ps, 55 ps with the 10% derate) and
+the uncertainty (34.34 ps) take it away. The line bus may therefore take
+400.68 + 142.5 - 55 - 34.34 = 453.84 ps with the late derate, or 432.2 ps at
+nominal SS delays, from the top's pin to the macro pin.
+
+At FF the same path must outlast the tree to the macros (75 ps at FF, 78.8 ps
+with the late derate, estimate), the macro hold (55 ps) and the hold
+uncertainty (8 ps), 141.8 ps with the early derate or 149.2 ps nominal. With
+no tree the need would be 63 ps. A longer tree gives setup 0.95 ps for each
+picosecond it adds at SS, but the delay cells that cover its added hold at FF
+cost about 1.22 ps at SS, so the window shrinks by about a quarter of any delay
+added to the tree.
+
+Each line bit takes the strip's port buffer, the partition's input buffer, two
+``HB4xp67_ASAP7_75t_R`` and one ``HB1xp67_ASAP7_75t_R``. At FF that is
+20 + 22 + 2 x 51.5 + 23 = 168 ps, 159.6 ps with the early derate, 17.8 ps over
+the need. At SS it is 40 + 40 + 2 x 106 + 44 + 3 = 339 ps, 356.0 ps with the
+late derate, 97.8 ps inside the limit (estimate, kit Liberty at 20 ps slew and
+2 fF). The hold cells ``HB1xp67`` to ``HB4xp67`` are taken off the flow's
+don't-use list for these delay cells and for hold repair. Synthesis never uses
+them.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The partition's budgets are derived from the top's and written in its own
+sign-off configuration. The line budgets count from the edge at the partition's
+``line_clk`` pin, and all others from the mean arrival at the partition's
+registers. Setup budgets come from the worst copy for setup (ports 0 and 3,
+with the long bus over the neighbouring partition) and hold budgets from the
+worst copy for hold (ports 1 and 2, with the short bus). The strip's port
+buffer is taken at 42 ps at SS and 20 ps at FF (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - max (setup)
+     - min (hold)
+     - driver or load
+     - derivation
+   * - ``line_data``, ``line_valid``, ``line_sof`` in
+     - 759.1 ps (66.3%)
+     - -15 ps
+     - ``BUFx4_ASAP7_75t_R``
+     - the top's 744.1 ps and 0 ps, plus or minus 15 ps for the mismatch
+       between the strip's data and clock buffers
+   * - ``line_lock``, ``line_slip`` out
+     - 828.1 ps (72.3%)
+     - 0 ps
+     - 2 fF
+     - 744.1 ps plus the strip's clock and data buffers, 42 ps each
+   * - ``sw_data``, ``sw_valid``, ``sw_trib``, ``sw_ready`` out,
+       ``sw_credit_valid``, ``sw_credit_trib`` in
+     - 501.4 ps (52.5%)
+     - -10 ps
+     - 2 fF, ``BUFx4_ASAP7_75t_R``
+     - 429.4 ps plus the strip buffer (42 ps) and the 30 ps allowed between the
+       two levels' registers. The min is the strip's 20 ps less those 30 ps
+   * - ``st_``, ``ev_``, ``cfg_rvalid``, ``cfg_rdata`` out
+     - 286.3 ps (30%)
+     - -42 ps
+     - 12 fF for setup, 3 fF for hold
+     - the top needs 5 ps of wire over 75 µm of M7, 16 ps of register setup
+       and 30 ps of skew, about 51 ps. The min covers 12 ps of register hold
+       and 30 ps of skew
+   * - ``inc_``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
+       ``cfg_live`` in
+     - 286.3 ps (30%)
+     - 10 ps
+     - ``BUFx4_ASAP7_75t_R``
+     - the top's register (91 ps), its buffer into 75 µm of wire (50 ps), the
+       wire (5 ps) and 30 ps of skew, 176 ps. The min is 39 ps of
+       clock-to-output and 2 ps of wire less 30 ps of skew
+   * - ``scan_in[7:0]`` in (``shift``)
+     - 6.0 ns
+     - 4.5 ns
+     - ``BUFx4_ASAP7_75t_R``
+     - the previous segment ends in a lockup latch that changes at the falling
+       edge, 5.0 ns
+   * - ``scan_in[8]`` in (``shift``)
+     - 5.5 ns
+     - 0 ps
+     - ``BUFx4_ASAP7_75t_R``
+     - the top's 5.0 ns plus up to 0.5 ns from the south edge
+   * - ``scan_out[8:0]`` out (``shift``)
+     - 2.0 ns
+     - -0.5 ns
+     - 12 fF
+     - the next segment's route and setup, with margin
+   * - ``core_rst_n``, ``line_rst_n``
+     - asynchronous
+     -
+     -
+     - bound of one period of each clock that takes them
+
+Within these budgets the partition keeps
+1144.79 - 759.11 + 104.5 - 55 - 34.34 = 400.84 ps for the line bus to its FIFO
+macros (with 110 ps of partition tree at SS, 104.5 ps early-derated),
+1144.79 - 828.11 - 34.34 = 282.34 ps from its ``line_clk`` pin to its lock and
+slip pins, 954.2 - 501.4 - 28.6 = 424.2 ps for its switch paths and
+954.2 - 286.3 - 28.6 = 639.3 ps for its paths to and from the top region.
+
+Hold
+----
+
+Hold buffers are every cell added for hold, the planned line delay cells
+included, counted over the four partition instances and the top. They must stay
+under 10% of the standard-cell area of the five instances,
+0.10 x (4 x 3,640 + 1,960) = 1,652 µm² at the estimates. The partition is held
+to 9% of its own standard-cell area (327.6 µm², 1,310.4 µm² over four copies)
+and the top to 10% of its own (196.0 µm²), together 1,506.4 µm² or 9.1%. The
+partition's share is the tighter one because each square micron of it counts
+four times. A script reports the hold-buffer area in three classes by endpoint,
+with all other functional endpoints as a fourth line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - cause
+     - plan
+   * - cross-domain
+     - FIFO macro write pins, first stages of the synchronizers
+     - the line bus may change at the clock pin's edge and reaches the macros
+       behind the line tree, with 55 ps of macro hold
+     - a short line tree and three delay cells on each of the 130 line inputs
+       that reach the macros (see Line bus), 4 x 130 x 0.26244 = 136.5 µm²
+       (estimate). Gray pointers and the other crossings take a bound and a
+       false hold path, never buffers
+   * - macro
+     - elastic-buffer banks, FIFO read pins, top SRAMs
+     - flop-to-macro paths at FF
+     - macro clock pins on an earlier tap, launching flops at the macro pins
+   * - scan
+     - scan inputs of flops, lockup latches
+     - chains through four partitions and many leaves
+     - a lockup latch at every segment end that leaves a level, chains
+       stitched by location and ordered along the tree's leaves
+   * - other
+     - all other functional endpoints
+     -
+     - long paths are fixed in the RTL, not by repair
+
+The macro tap follows from the hold check at a macro pin at FF. A launching
+flop placed at the pin gives 43 ps of clock-to-output, 41 ps with the early
+derate. The macro needs 55 ps of hold and 8 ps of uncertainty, so its clock
+must arrive 55 + 8 - 41 = 22 ps before the flop's, plus about 5 ps of derate on
+the branches that the two do not share, about 30 ps in all. The flop-to-macro
+setup paths lose the same amount at SS (about 60 ps) out of their 954.2 ps.
+
+Every segment of a scan chain that leaves a level ends in a lockup latch
+(``DLLx1_ASAP7_75t_R``) on its launching clock. The latch passes the last bit
+at the falling edge, so hold across a level boundary is met by half a shift
+period, 5 ns.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - path
+     - lockup latches
+   * - c = 0 to 7
+     - core
+     - ``scan_in[c]``, top segment A, ``u_port1``, ``u_port0``, ``u_port2``,
+       ``u_port3``, top segment B, ``scan_out[c]``
+     - at the end of segment A and of each partition segment
+   * - c = 8 to 11
+     - line of port k = c - 8
+     - ``scan_in[c]``, chain 8 of ``u_port<k>``, ``scan_out[c]``
+     - at the end of the partition segment
+   * - c = 12
+     - APB
+     - ``scan_in[12]``, the top's APB flops, ``scan_out[12]``
+     - none, the chain stays in the top
+
+Inside the partition chains 0 to 7 are pass-through segments of the core chains
+and chain 8 is its line chain, on ``scan_in[8:0]`` and ``scan_out[8:0]``. Each
+partition's core flops are split evenly over its eight segments, and the top's
+core flops over segments A and B of the eight chains. Segments are stitched by
+location and ordered along the clock tree's leaves, which keeps each hop short
+and between flops of one leaf buffer. Segment A and segment B both stand in the
+top region. The order of the partitions follows their places, from the top
+region through port 1 to port 0, then back over port 1 and the top region to
+ports 2 and 3. At 100 MHz the length of these routes is not a timing concern.
+The reset synchronizers are not on chains. Chain lengths are measured after
+scan insertion.
+
+Threshold voltages
+------------------
+
+Synthesis maps to RVT and LVT only. SLVT cells come only from timing repair
+and stay at or under 32% of the cells of each level, which keeps them under
+32% over the die. Hold cells and port buffers are RVT.
+
+Estimates
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value used
+     - replaced by the measured figure of
+   * - cell area, cell counts
+     - 0.14 µm² a cell, 26,000 and 14,000 cells
+     - the first synthesis of each level
+   * - every size in Floorplan
+     - as derived there
+     - the first synthesis of each level, by the same rule
+   * - port buffers
+     - 1,206 ``BUFx4_ASAP7_75t_R``, 123.1 µm²
+     - the first top placement
+   * - strip buffer delay
+     - 42 ps at SS, 20 ps at FF
+     - the first top timing run
+   * - insertion delays
+     - core 450 ps, line 150 ps, APB 150 ps
+     - the first clock-tree run of each level
+   * - line bit delay and hold need
+     - 168 ps and 149.2 ps at FF, 339 ps at SS
+     - the first partition clock-tree and timing run
+   * - macro timing and power
+     - the kit's typical Liberty, the specification's 0.8 and 1.2 mW
+     - not replaced. Figures that rest on them stay estimates
+   * - cell power
+     - 25 mW a partition
+     - the first power run
