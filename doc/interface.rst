@@ -203,7 +203,7 @@ edge.
    * - ``st_valid``
      - out
      - 1
-     - status record valid, at most one every 4 cycles
+     - status record valid, at most one every 8 cycles
    * - ``st_trib``
      - out
      - 4
@@ -415,8 +415,8 @@ Where requests meet
        accesses end in an error until it ends
    * - filter-state row
      - two records of one tributary
-     - a record of a tributary comes at most once every 4 x ``TRIBUTARIES``
-       cycles (24 at the smallest size), longer than the filter pipeline, so
+     - a record of a tributary comes at most once every 8 x ``TRIBUTARIES``
+       cycles (48 at the smallest size), longer than the filter pipeline, so
        the second record reads the first one's state
    * - tributary credits
      - a credit return and a beat of the same tributary in one cycle
@@ -437,4 +437,5 @@ Where requests meet
      - applies from the next status record that enters the filter
    * - increment
      - an increment and a status record of one tributary
-     - the increment applies from the cycle after ``inc_valid``
+     - the increment applies two cycles after ``inc_valid`` at the partition
+       port, and the next status record of that tributary shows its effect

@@ -105,7 +105,8 @@ Behaviour during each reset alone:
 * ``core_rst_n``: every partition's core side and the top's core logic are
   cleared, including all configuration. Line beats of every port are dropped
   and ``line<k>_slip`` is asserted while the core side is in reset.
-  ``sw<k>_ready`` is low from the first core edge of the reset until the SRAM
+  ``sw<k>_ready`` is low from the third core edge after ``core_rst_n`` falls
+  (the synchronizer and its pipeline) until the SRAM
   walk ends. Credits presented while ``sw<k>_ready`` is low are ignored, and
   the switch must grant its credit pool again after ``sw<k>_ready`` rises.
   ``STATUS.core_reset`` is set, telling software to write the configuration
@@ -320,7 +321,10 @@ longer stall fills its 24 words, and the next data word overflows and
 resynchronizes the tributary.
 
 Each ``sw_credit_valid`` pulse returns one credit to ``sw_credit_trib``. The
-port holds up to 255 credits a tributary. The switch grants its credit pool
+port holds up to 255 credits a tributary. A credit counts only while
+``sw_ready`` is high, and the count is held at zero while it is low. Credit
+and due counts saturate at 255. Each bank runs its own round robin over its
+tributaries, and the banks take turns on alternate cycles. The switch grants its credit pool
 after ``sw_ready`` rises, and never more than 255 a tributary.
 
 Phase error
@@ -343,26 +347,34 @@ stops, and its status reports ``hold`` so that the loop filter keeps the
 tributary's state. Incoming data words fill the buffer. When 12 words are
 buffered the phase error is set to zero and the accumulator runs again with
 the last increment. An overflow drops the word that found the buffer full, and
-both overflow and underflow are counted.
+both overflow and underflow are counted. A tributary stays in
+resynchronization while it is disabled or the port is not aligned. Disabling a
+tributary clears its Cm and CnD, and justification bytes and CRC errors are
+processed only for enabled tributaries.
 
 Status, increments and event flushes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every 4 core cycles ``port_status`` takes the next tributary number in turn
+Every 8 core cycles ``port_status`` takes the next tributary number in turn
 (0 to ``TRIBUTARIES`` - 1) and, when that tributary is enabled, sends its record
 on the ``st_`` bus: phase error, hold bit, current Cm and CnD. A tributary's
-record therefore comes at most once every 4 x ``TRIBUTARIES`` cycles (24 at the
+record therefore comes at most once every 8 x ``TRIBUTARIES`` cycles (48 at the
 smallest size), and the loop filter's read-modify-write of a state row must
-take fewer cycles than that. The top answers
+take fewer cycles than that. The interval is 8 because the filter state is in
+one single-port SRAM: each record takes a read and a write, so the filter
+serves one record every two cycles, and four ports at one record every 8
+cycles fill exactly that. The top answers
 with the tributary's next increment on the ``inc_`` bus some cycles later, and
-the partition applies it at once. Until its first increment a tributary's
+the partition applies it two cycles after ``inc_valid`` at its port (an input
+register, then the increment register). Until its first increment a tributary's
 increment is zero.
 
 Each partition counts events in local 8-bit counters for each tributary:
 words written, beats sent, CRC-8 errors, CRC-5 errors, overflows and
 underflows. Every 16 core cycles it flushes the next (tributary, kind) entry on
 the ``ev_`` bus when it is not zero, and an event in the same cycle is kept.
-The full scan takes 960 cycles at 10 tributaries, in which a tributary writes
+Flushes run through the tributaries in order and, within one, through the
+kinds 0 to 5. The full scan takes 960 cycles at 10 tributaries, in which a tributary writes
 at most 192 words, so the local counters do not wrap.
 
 Top
@@ -381,6 +393,11 @@ filter-state SRAM, and writes back the new state:
    integral     = integral + error * KI          (not updated on hold)
    increment    = feed_forward + error * KP + (integral >> 4)
 
+The filter starts an SRAM read at most every other cycle and writes the row
+back 5 cycles after its read, so it serves one record every two cycles. From
+partition port to partition port an increment follows its record by 10 to 11
+cycles. On hold the integral is not written back. A gain written during
+traffic applies to the first record that enters the filter after the write.
 The products are formed in full width. The integral is a signed 32-bit value
 that saturates, and the increment saturates to the range 0 to 2^32 - 1. On
 hold the old integral is used and the proportional term is zero. The gains
@@ -395,13 +412,17 @@ Two of the top's SRAMs hold the counters of all 40 tributaries, one row per
 tributary (row = 16 * port + tributary): traffic counters (words written,
 beats sent, 32 bits each) and error counters (CRC-8, CRC-5, overflow,
 underflow, 16 bits each). Each flush is a read-modify-write of one row. The
-counters wrap.
+counters wrap. At the counter SRAMs a write-back goes first, then an APB read,
+then the read of a new flush. A flush to a row whose read-modify-write is in
+flight waits for its write.
 
 SRAM clear walk
 ~~~~~~~~~~~~~~~
 
 After a core reset the top writes zero to rows 0 to 127 of each of its three
-SRAMs, one row a cycle. Until the walk ends, status records and flushes are not
+SRAMs, one row a cycle, all three in step, starting in the first cycle after
+the synchronized core reset releases. ``cfg_live`` rises, from a flip-flop,
+when the walk ends. Until the walk ends, status records and flushes are not
 accepted and APB accesses to core-side state end in an error. Partitions send
 neither before software has enabled a tributary, which needs the walk to have
 ended.
@@ -411,8 +432,14 @@ APB
 
 ``apb_slave`` is an APB3 slave. Every register is core-side state, reached
 through a request and acknowledge handshake that crosses into the core domain
-and back. Each direction is bounded by one destination period. A read takes at
-most 6 APB cycles, and ``apb_pready`` is low until it ends.
+and back. Each direction is bounded by one destination period. A transfer is started in its access phase. A read takes at most 7 APB cycles,
+and ``apb_pready`` is low until it ends. A core reset during
+an access ends it with an error. An APB reset drops a request that the core
+side has not yet acted on, and an action already taken keeps its effect. Where
+a hardware set and a software clear of a ``STATUS`` or ``IRQ_STATUS`` bit meet
+in one cycle, the set wins. The top reads every port's ``PORT_STATUS`` every 64
+core cycles once the walk has ended, to raise ``IRQ_STATUS``, and an APB access
+has priority over that read on the configuration bus.
 
 Floorplan and clocking
 ----------------------
