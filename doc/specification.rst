@@ -123,7 +123,9 @@ Behaviour during each reset alone:
 Port partition
 --------------
 
-The partition is sized by ``TRIBUTARIES`` in ``gmpd_pkg`` (6 to 10). Tributary
+The partition is sized by ``TRIBUTARIES`` in ``gmpd_pkg`` (6 to 10), which is
+set to 6 after the first synthesis (run record "Sizing of the port partition"), so
+a port carries six ODU2 (60.2 Gb/s). Tributary
 numbers run from 0 to ``TRIBUTARIES`` - 1, and number 15 means no tributary.
 
 ODU4 stream at the line port
