@@ -1,0 +1,118 @@
+include = "signoff/gmpd_port.limits.toml"
+design = "designs/gmpd_port.json"
+
+[files]
+synth = "build/gmpd_port/1_synth.v"
+odb = "build/gmpd_port/6_final.odb"
+gds = "build/gmpd_port/6_final.gds"
+
+# macros, with the project's own models
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gmpd_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gmpd_port.sdc"]
+
+# Port budgets at the partition, derived from the top's budgets and the
+# floorplan in constraints/gmpd_port.sdc.
+[[timing.port]]
+name = ["line_data", "line_valid", "line_sof"]
+modes = ["func"]
+input_ns = [-0.100, 0.74411]
+
+[[timing.port]]
+name = ["line_data", "line_valid", "line_sof"]
+modes = ["shift"]
+input_ns = [-0.100, 6.5]
+
+[[timing.port]]
+name = ["line_lock", "line_slip"]
+modes = ["func"]
+output_ns = [0.0, 0.98411]
+
+[[timing.port]]
+name = ["line_lock", "line_slip"]
+modes = ["shift"]
+output_ns = [0.0, 6.74]
+
+[[timing.port]]
+name = ["sw_credit_valid", "sw_credit_trib"]
+modes = ["func"]
+input_ns = [-0.035, 0.52439]
+
+[[timing.port]]
+name = ["sw_credit_valid", "sw_credit_trib"]
+modes = ["shift"]
+input_ns = [-0.035, 4.595]
+
+[[timing.port]]
+name = ["sw_data", "sw_valid", "sw_trib", "sw_ready"]
+modes = ["func"]
+output_ns = [-0.035, 0.52439]
+
+[[timing.port]]
+name = ["sw_data", "sw_valid", "sw_trib", "sw_ready"]
+modes = ["shift"]
+output_ns = [-0.035, 4.595]
+
+[[timing.port]]
+name = ["inc_valid", "inc_trib", "inc_value", "cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_live"]
+input_ns = [-0.020, 0.190]
+
+[[timing.port]]
+name = ["st_valid", "st_trib", "st_error", "st_hold", "st_cm", "st_cnd", "ev_valid", "ev_trib", "ev_kind", "ev_count", "cfg_rvalid", "cfg_rdata"]
+output_ns = [-0.060, 0.100]
+load_ff = 15.0
+
+[[timing.port]]
+name = ["scan_in"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["scan_out"]
+output_pct = [0.0, 10.0]
+load_ff = 15.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_write.write_gray*"]
+reason = "Gray write pointer of the crossing FIFO into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cross_fifo.read_*"]
+reason = "Gray read pointer of the crossing FIFO into the line domain; synthesis shares its top bit with the binary pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_write.line_lock*"]
+reason = "line lock flag into the core domain for PORT_STATUS"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "line_rst_n"]
+reason = "raw resets, each cleared into both domains by a reset synchronizer of that domain"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the flow after synthesis"

@@ -1,0 +1,108 @@
+include = "signoff/gmpd_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/gmpd_top/1_synth.v"
+odb = "build/gmpd_top/6_final.odb"
+gds = "build/gmpd_top/6_final.gds"
+
+# the hardened partition, from its own run
+[[macro]]
+name = "gmpd_port"
+lef = "build/gmpd_port/abstract/gmpd_port.lef"
+gds = "build/gmpd_port/6_final.gds"
+lib = { slow = "build/gmpd_port/abstract/gmpd_port_slow.lib", typical = "build/gmpd_port/abstract/gmpd_port_typical.lib", fast = "build/gmpd_port/abstract/gmpd_port_fast.lib" }
+
+# macros, with the project's own models
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gmpd_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gmpd_top.sdc"]
+
+# port budgets in shift mode, the same shares as in func
+[[timing.port]]
+name = ["line*_data", "line*_valid", "line*_sof", "line*_lock", "line*_slip"]
+modes = ["shift"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["sw*_*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["apb_p*", "apb_irq"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# scan ports, in both modes
+[[timing.port]]
+name = ["scan_in"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["scan_out"]
+output_pct = [0.0, 10.0]
+
+# drivers and loads, the specification's choice
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request_toggle*"]
+reason = "APB request toggle into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_write*", "u_apb_slave.request_address*", "u_apb_slave.request_wdata*"]
+reason = "held APB request, read in the core domain only after its toggle has passed the synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.acknowledge_toggle*"]
+reason = "acknowledge toggle into the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.response_data*", "u_apb_slave.response_error*"]
+reason = "held response, read in the APB domain only after the acknowledge has passed the synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.irq_level*"]
+reason = "interrupt level into the APB domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n", "line*_rst_n"]
+reason = "raw resets, each cleared into every domain it resets by a reset synchronizer of that domain"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
