@@ -54,13 +54,8 @@
     "plusargs": [
       "+test=workload",
       "+test=model",
-      "+test=slot_maps",
-      "+test=credits",
-      "+test=line_reset",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=all_resets",
-      "+test=lock"
+      "+test=traffic_events",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,7 +27,7 @@ are named by their ``+test`` argument.
        the closing bytes, and the opening bytes start the cleared assembly
        word. The holding word is loaded at cycle 2, inside the seven-cycle
        bound (specification, Byte steering and elastic-buffer write).
-     - ``+test=slot_maps``, with non-contiguous slot maps and a tributary whose
+     - ``+test=traffic_events``, with non-contiguous slot maps and a tributary whose
        slots wrap from 80 to 1, checked byte for byte against the reference
        model.
    * - R2
@@ -40,7 +40,7 @@ are named by their ``+test`` argument.
        credits cannot move. A due beat without credit waits in a
        per-tributary count and never holds up another tributary
        (specification, Readout and Phase error).
-     - ``+test=credits``, with credits withheld from one tributary. The other
+     - ``+test=traffic_events``, with credits withheld from one tributary. The other
        tributaries' output must be unchanged and the increments must not
        move.
    * - R3
@@ -53,7 +53,7 @@ are named by their ``+test`` argument.
        minimum reset lengths count its latch cycle (specification, Clocks,
        modes and resets).
      - The four-state Icarus reset simulation (no unknown control output
-       after each reset), and ``+test=core_reset`` in mid-traffic, checking
+       after each reset), and ``+test=resets`` in mid-traffic, checking
        the first words after it.
    * - R4
      - Reset reaches registers only. A random integrator left in the
@@ -65,7 +65,7 @@ are named by their ``+test`` argument.
        ``sw<k>_ready`` stays low until it ends (specification, SRAM clear walk
        and Minimum reset lengths).
      - Sign-off gate-level simulation from random and all-ones starts, and
-       ``+test=core_reset`` reading every counter in the first cycle after the
+       ``+test=resets`` reading every counter in the first cycle after the
        walk.
    * - R5
      - A tributary has 3 beats inside the switch when the core alone is reset.
@@ -77,7 +77,7 @@ are named by their ``+test`` argument.
        walking its SRAMs, credits presented then are ignored, and the switch
        grants its pool afresh after ``sw<k>_ready`` rises (interface, Switch
        protocol). The integration notes state this duty of the switch.
-     - ``+test=core_reset`` with beats and credits in flight. Every tributary
+     - ``+test=resets`` with beats and credits in flight. Every tributary
        must resume.
    * - R6
      - The FIFO read pointer can change every 954.2 ps but its Gray bus was
@@ -147,7 +147,7 @@ are named by their ``+test`` argument.
        accumulator stops and the filter holds its state. It restarts at 12
        words with the phase error set to zero (specification, Tributary
        resynchronization).
-     - ``+test=line_reset``, with the line reset alone in mid-traffic.
+     - ``+test=traffic_events``, with the line reset alone in mid-traffic.
        Paced readout must resume from half fill.
    * - C2
      - An asynchronous reset assertion reaches synchronous resets and
@@ -159,7 +159,7 @@ are named by their ``+test`` argument.
        output alone is used as the synchronous reset and the gate force-open.
        The minimum reset lengths include them (specification, Clocks, modes
        and resets, and Minimum reset lengths).
-     - ``+test=apb_reset``, sweeping the APB reset across every cycle of a
+     - ``+test=resets``, sweeping the APB reset across every cycle of a
        configuration write. The write must complete correctly or not at all.
    * - C3
      - The phase error subtracted 16-byte beats from 8-byte words, so the loop
@@ -177,5 +177,5 @@ are named by their ``+test`` argument.
      - Configuration lives only in the core domain and reads back from there.
        ``STATUS.core_reset`` is set by a core reset and tells software to write
        the configuration again (specification, Clocks, modes and resets).
-     - ``+test=core_reset`` and ``+test=apb_reset``, each reading the
-       configuration back after its reset.
+     - ``+test=resets``, with a core reset alone and an APB reset alone, each
+       reading the configuration back after its reset.
