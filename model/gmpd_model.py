@@ -235,24 +235,30 @@ class LineSide:
         self.beat = 0
         self.position = 0
         self.frame_mfas = 0
-        self.bad_frames = 0
-        self.misplaced = False
+        self.frame_bad = False
+        self.previous_bad = False
         self.last_start: tuple[int, int] | None = None
         self.lock_losses = 0
+
+    def lose_lock(self) -> None:
+        self.locked = False
+        self.lock_losses += 1
 
     def column(self, sof: bool, mfas: int) -> int:
         column = LOST
         if self.locked:
             if self.position == 0:
-                good = sof and not self.misplaced and mfas == (self.frame_mfas + 1) % 256
-                self.bad_frames = 0 if good else self.bad_frames + 1
-                self.misplaced = False
+                start_good = sof and mfas == (self.frame_mfas + 1) % 256
+                if not start_good and self.frame_bad:
+                    self.lose_lock()
+                self.previous_bad = self.frame_bad
+                self.frame_bad = not start_good
                 self.frame_mfas = mfas
-                if self.bad_frames == 2:
-                    self.locked = False
-                    self.lock_losses += 1
             elif sof:
-                self.misplaced = True
+                # A frame start elsewhere makes the frame it falls in bad, not the next one.
+                if self.previous_bad:
+                    self.lose_lock()
+                self.frame_bad = True
             if self.locked:
                 column = self.position % BEATS_PER_ROW
                 self.position = (self.position + 1) % BEATS_PER_FRAME
@@ -265,8 +271,8 @@ class LineSide:
                 self.locked = True
                 self.position = 1
                 self.frame_mfas = mfas
-                self.bad_frames = 0
-                self.misplaced = False
+                self.frame_bad = False
+                self.previous_bad = False
 
         if sof:
             self.last_start = (self.beat, mfas)

@@ -241,6 +241,37 @@ class LockTest(unittest.TestCase):
         self.assertEqual(result.words, mapped.words)
         self.assertEqual(len(result.words[0]), 14700 * 4 * 190 // PM)
 
+    @staticmethod
+    def late_starts(beats, frames, late):
+        moved = list(beats)
+        for frame in frames:
+            start = frame * BEATS_PER_FRAME
+            moved[start] = (False, moved[start][1])
+            moved[start + late] = (True, moved[start + late][1])
+        return moved
+
+    @classmethod
+    def setUpClass(cls):
+        cls.slot_map = make_slot_map({0: [1, 2, 3, 4, 5, 6, 7, 80], 1: range(61, 76, 2)})
+        rng = random.Random(9)
+        cls.mapped = map_frames(cls.slot_map, {0: [14650] * 3, 1: [14652] * 3}, {0: 3, 1: 4},
+                                {0: random_bytes(rng), 1: random_bytes(rng)}, 104, omfi=72)
+
+    def test_single_misplaced_start_keeps_lock(self):
+        result = demap(self.late_starts(self.mapped.beats, [94], 7), self.slot_map)
+        self.assertEqual(result.lock_losses, 0)
+        self.assertEqual(len(result.aligned_frames), 1)
+        self.assertEqual(result.words, self.mapped.words)
+        self.assertEqual(len(result.words[0]), 14650 * 16 * 190 // PM)
+
+    def test_two_misplaced_starts_lose_lock(self):
+        result = demap(self.late_starts(self.mapped.beats, [94, 95], 7), self.slot_map)
+        self.assertEqual(result.lock_losses, 1)
+        self.assertEqual(len(result.aligned_frames), 2)
+        for tributary, words in result.words.items():
+            self.assertLess(len(words), len(self.mapped.words[tributary]))
+            self.assertEqual(words, self.mapped.words[tributary][:len(words)])
+
 
 if __name__ == "__main__":
     unittest.main()
