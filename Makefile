@@ -40,8 +40,8 @@ define checksum
 endef
 
 define timed
-	@mkdir -p $(@D)/logs
-	@start=$$(date +%s); $(1); echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(@D)/logs/stage_times.txt
+	@mkdir -p $(1)/logs
+	@start=$$(date +%s) && $(2) && echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(1)/logs/stage_times.txt
 endef
 
 # partition and top, per level
@@ -55,24 +55,27 @@ $(BUILD)/$(1)/floorplan.sha: FORCE
 $(BUILD)/$(1)/pdn.sha: FORCE
 	$$(call checksum,flow/pdn.tcl flow/platform.tcl flow/stage.tcl)
 
-$(BUILD)/$(1)/place.sha: FORCE
+$(BUILD)/$(1)/place_global.sha: FORCE
 	$$(call checksum,flow/place.tcl flow/scan.tcl flow/checks.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
 
+$(BUILD)/$(1)/place.sha: FORCE
+	$$(call checksum,flow/place.tcl flow/report.tcl flow/layout_image.py flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
+
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.sha
-	$$(call timed,LEVEL=$(1) BUILD_DIR=$$(@D) RTL_FILES="$(RTL_FILES)" BLACK_BOXES="$(BLACK_BOXES_$(1))" \
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) RTL_FILES="$(RTL_FILES)" BLACK_BOXES="$(BLACK_BOXES_$(1))" \
 	  ABC_SCRIPT=$(ABC_SCRIPT) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) $(YOSYS) $$(@D)/logs/1_synth.log -c flow/synth.tcl)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/floorplan.sha $(FLOORPLAN_INPUTS_$(1))
-	$$(call timed,LEVEL=$(1) BUILD_DIR=$$(@D) $(OPENROAD) $$(@D)/logs/2_floorplan.log flow/floorplan.tcl)
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) $(OPENROAD) $$(@D)/logs/2_floorplan.log flow/floorplan.tcl)
 
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/pdn.sha
-	$$(call timed,LEVEL=$(1) BUILD_DIR=$$(@D) $(OPENROAD) $$(@D)/logs/3_pdn.log flow/pdn.tcl)
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) $(OPENROAD) $$(@D)/logs/3_pdn.log flow/pdn.tcl)
 
-$(BUILD)/$(1)/4_place_global.odb: $(BUILD)/$(1)/3_pdn.odb $(BUILD)/$(1)/place.sha $(PLACE_INPUTS_$(1))
-	$$(call timed,LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) PLACE_STEP=global $(OPENROAD) $$(@D)/logs/4_place_global.log flow/place.tcl)
+$(BUILD)/$(1)/4_place_global.odb: $(BUILD)/$(1)/3_pdn.odb $(BUILD)/$(1)/place_global.sha $(PLACE_INPUTS_$(1))
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) PLACE_STEP=global $(OPENROAD) $$(@D)/logs/4_place_global.log flow/place.tcl)
 
-$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place_global.odb
-	$$(call timed,LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) PLACE_STEP=detail $(OPENROAD) $$(@D)/logs/4_place.log flow/place.tcl)
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place_global.odb $(BUILD)/$(1)/place.sha
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) PLACE_STEP=detail $(OPENROAD) $$(@D)/logs/4_place.log flow/place.tcl)
 endef
 
 BLACK_BOXES_gmpd_top := gmpd_port
@@ -87,10 +90,12 @@ $(PORT)/abstract.sha: FORCE
 	$(call checksum,flow/abstract.tcl flow/platform.tcl flow/stage.tcl $(SDC_gmpd_port),$(SDC_gmpd_port))
 
 $(PORT)/abstract/gmpd_port.lef: $(PORT)/4_place.odb $(PORT)/abstract.sha
-	$(call timed,LEVEL=gmpd_port BUILD_DIR=$(PORT) SDC_FILE=$(SDC_gmpd_port) VIEW=lef $(OPENROAD) $(PORT)/logs/5_abstract_lef.log flow/abstract.tcl)
+	$(call timed,$(PORT),LEVEL=gmpd_port BUILD_DIR=$(PORT) SDC_FILE=$(SDC_gmpd_port) VIEW=lef $(OPENROAD) $(PORT)/logs/5_abstract_lef.log flow/abstract.tcl)
 
 $(PORT)/abstract/gmpd_port_%.lib: $(PORT)/4_place.odb $(PORT)/abstract.sha
-	$(call timed,LEVEL=gmpd_port BUILD_DIR=$(PORT) SDC_FILE=$(SDC_gmpd_port) VIEW=$* $(OPENROAD) $(PORT)/logs/5_abstract_$*.log flow/abstract.tcl)
+	$(call timed,$(PORT),LEVEL=gmpd_port BUILD_DIR=$(PORT) SDC_FILE=$(SDC_gmpd_port) VIEW=$* $(OPENROAD) $(PORT)/logs/5_abstract_$*.log flow/abstract.tcl)
 
 clean:
 	rm -rf $(PORT) $(TOP)
+
+-include flow/ci.mk

@@ -34,3 +34,9 @@ proc cell_lefs {vts} {
 
 # the platform bars the xp and x1p cells to ease congestion
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*}
+
+# ASAP7's scan flop SDFH has the same QN output as the plain DFFHQN
+proc scan_twin {name} {
+  regsub {^DFFHQN(x[0-9]+)_ASAP7_75t_} $name {SDFH\1_ASAP7_75t_} twin
+  return $twin
+}

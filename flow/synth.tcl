@@ -35,6 +35,8 @@ synth -top $top -flatten -noabc -booth \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete {t:$print}
+# Registers are named after their RTL signals. Tcl's own rename shadows
+# the Yosys command, hence the prefix.
 yosys rename -wire
 opt -purge
 
@@ -48,8 +50,8 @@ dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib -dont_use SDF
 opt
 setundef -zero
 
-# Logic is mapped by ABC's delay script against the slow corner, with no
-# adder map, because the kit's full-adder cells were too slow at this clock.
+# ABC maps for delay against the slow corner. The kit's adder map is left out,
+# since its FAx1 and HAxp5 chains are slow at this clock.
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_R"
 puts $constraints "set_load 3.898"
@@ -88,7 +90,7 @@ puts $summary "cells [count {t:*_ASAP7_75t_*}]"
 puts $summary "cells_rvt [count {t:*_ASAP7_75t_R}]"
 puts $summary "cells_lvt [count {t:*_ASAP7_75t_L}]"
 puts $summary "cells_slvt [count {t:*_ASAP7_75t_SL}]"
-puts $summary "flops [count {t:DFF* t:ASYNC_DFF*}]"
+puts $summary "flops [count t:DFF*]"
 puts $summary "clock_gates [count {t:ICG*}]"
 puts $summary "cell_area_um2 [format %.1f $cell_area]"
 foreach master $macro_masters {

@@ -1,0 +1,79 @@
+source flow/stage.tcl
+
+# Global placement weighs nets by setup slack alone, so only the slow corner
+# is loaded for it.
+set step $::env(PLACE_STEP)
+if {$step eq "global"} {
+  read_db $build/3_pdn.odb
+  read_timing_libraries slow
+} else {
+  read_db $build/4_place_global.odb
+  read_timing_libraries {slow fast}
+}
+set_dont_use [get_lib_cells $dont_use_cells]
+
+# scan flops, and no synthesis buffers before the placer rebuffers
+if {$step eq "global"} {
+  source flow/scan.tcl
+  remove_buffers
+  global_connect
+}
+
+# constraints, with every message kept for the checks
+utl::teeStringBegin
+read_sdc $::env(SDC_FILE)
+set sdc_messages [utl::teeStringEnd]
+set_derates
+set_parasitics
+if {$level eq "gmpd_port"} {
+  set_routing_layers -signal M2-M5 -clock M4-M5
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+if {$step eq "global"} {
+  # About 200 pins of each bank face west on M4, and a placement that packed
+  # cells up to their halo left M2 and M4 overflowing there. A 6 um band west
+  # of each bank is held to half density during global placement only, since
+  # the legalizer's row check fails the taps and end caps inside a blockage.
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set box [$inst getBBox]
+    set west [ord::dbu_to_microns [$box xMin]]
+    create_blockage -max_density 50 -region [list [expr {$west - 6.0}] [ord::dbu_to_microns [$box yMin]] \
+      $west [ord::dbu_to_microns [$box yMax]]]
+  }
+  global_placement -timing_driven -density 0.56
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+  source flow/checks.tcl
+  write_stage 4_place_global
+  exit
+}
+
+# port buffers and electrical repair, RVT and LVT only
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+set slvt [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt
+set_dont_touch [get_nets scan_in_low]
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
+repair_design
+
+# setup repair, where SLVT may come in
+unset_dont_use $slvt
+set_dont_use [get_lib_cells $dont_use_cells]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+
+# legal placement
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+write_stage 4_place
+
+source flow/report.tcl
