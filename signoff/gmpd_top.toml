@@ -77,7 +77,7 @@ reason = "APB request toggle into the core domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_slave.request_write*", "u_apb_slave.request_address*", "u_apb_slave.request_wdata*"]
+from = ["u_apb_slave.request_write*", "u_apb_slave.request_address*", "u_apb_slave.request_wdata*", "u_apb_slave.request_invalid*", "u_apb_slave.request_top*", "u_apb_slave.request_counter*", "u_apb_slave.request_port*"]
 reason = "held APB request, read in the core domain only after its toggle has passed the synchroniser"
 
 [[crossing]]
