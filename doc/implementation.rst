@@ -3,7 +3,7 @@ Ennadai-GMPD implementation plan
 
 Ennadai-GMPD is built in ASAP7 as two levels. The port partition ``gmpd_port``
 is hardened once and placed four times in the top ``gmpd_top``, which adds the
-loop filter that serves all 40 tributaries, the counters, the APB slave and
+loop filter that serves the tributaries of all four ports (24 at six a port), the counters, the APB slave and
 three SRAMs. Inside each partition the data flows from west to east. Line beats
 enter at the west edge on the line clock, cross to the core clock in the FIFO
 macros, are demapped and buffered in the middle and east of the partition, and

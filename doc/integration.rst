@@ -6,7 +6,7 @@ It takes four deframed ODU4 streams from the coherent DSPs on its west edge and
 hands their ODU2 tributaries to the ODU switch on its east edge. APB and scan
 enter on the south edge. Inside, four copies of one hardened partition
 (``gmpd_port``) are stacked north to south in port order around a top region
-that holds the loop filter for all 40 tributaries, the counters and the APB
+that holds the loop filter for the tributaries of all four ports, the counters and the APB
 slave. Behaviour is given in the Ennadai-GMPD specification, ports and
 registers in the Ennadai-GMPD interface, and floorplan, clocks and budgets in
 the Ennadai-GMPD implementation plan.

@@ -8,7 +8,7 @@ gapped stream of 16-byte beats. Each line port delivers one deframed ODU4 at
 demaps the stream into up to ten ODU2 tributaries of eight 1.25G tributary
 slots each, buffers every tributary in an elastic buffer, and paces its readout
 with a fractional phase accumulator. The top (``gmpd_top``) holds four copies
-of the partition, a loop filter shared by all 40 tributaries, the per-tributary
+of the partition, a loop filter shared by the tributaries of all four ports, the per-tributary
 counters and the APB registers.
 
 The design is built in ASAP7 as two levels. The partition is hardened once and
@@ -376,8 +376,9 @@ words written, beats sent, CRC-8 errors, CRC-5 errors, overflows and
 underflows. Every 16 core cycles it flushes the next (tributary, kind) entry on
 the ``ev_`` bus when it is not zero, and an event in the same cycle is kept.
 Flushes run through the tributaries in order and, within one, through the
-kinds 0 to 5. The full scan takes 960 cycles at 10 tributaries, in which a tributary writes
-at most 192 words, so the local counters do not wrap.
+kinds 0 to 5. The full scan takes 576 cycles at 6 tributaries and 960 at 10,
+in which a tributary writes at most 192 words, so the local counters do not
+wrap.
 
 Top
 ---
@@ -385,7 +386,7 @@ Top
 Loop filter
 ~~~~~~~~~~~
 
-One pipelined proportional-plus-integral filter serves all 40 tributaries in
+One pipelined proportional-plus-integral filter serves the tributaries of all four ports in
 turn. It takes each status record, reads the tributary's state row from the
 filter-state SRAM, and writes back the new state:
 
@@ -410,7 +411,7 @@ a core clock of 1.048 GHz give 21935.6 increment units for each unit of Cm.
 Counters
 ~~~~~~~~
 
-Two of the top's SRAMs hold the counters of all 40 tributaries, one row per
+Two of the top's SRAMs hold the counters of every tributary, one row per
 tributary (row = 16 * port + tributary): traffic counters (words written,
 beats sent, 32 bits each) and error counters (CRC-8, CRC-5, overflow,
 underflow, 16 bits each). Each flush is a read-modify-write of one row. The
