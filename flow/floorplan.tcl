@@ -157,16 +157,17 @@ if {$level eq "gmpd_port"} {
     incr index
   }
 
-  # Elastic buffers in the east half, pins facing the steering logic. The two
-  # banks are staggered, one on the north and one on the south edge, so that
-  # they do not wall in the east-west wiring on M2 and M4, the partition's
-  # only horizontal layers.
+  # Elastic buffers in the east half, pins facing the steering logic. The
+  # macros block M2 to M4, and M2 and M4 are the partition's only horizontal
+  # layers, so the two banks stand side by side on the north edge and leave
+  # the south half open to east-west wiring. Staggered banks left no straight
+  # east-west track past them, and the router overflowed there.
   set banks [instances_of fakeregfile_128x64]
   set bank_master [[lindex $banks 0] getMaster]
   set x [snap_up [expr {0.56 * $width}] 0.048]
-  place_fixed [lindex $banks 0] $x [expr {$height - $margin - [microns [$bank_master getHeight]] - 0.048}] R0
-  place_fixed [lindex $banks 1] [expr {$x + [microns [$bank_master getWidth]] + 10.08}] $margin R0
-
+  set y [expr {$height - $margin - [microns [$bank_master getHeight]] - 0.048}]
+  place_fixed [lindex $banks 0] $x $y R0
+  place_fixed [lindex $banks 1] [expr {$x + [microns [$bank_master getWidth]] + 10.08}] $y R0
 
   # line pins level with the FIFO macro pins they feed
   set used {}

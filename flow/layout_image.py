@@ -10,7 +10,8 @@ lefs = [platform + "asap7_tech_1x_201209.lef"]
 lefs += [platform + "asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("R", "L", "SL")]
 lefs += [platform + name + ".lef" for name in ("fakeregfile_32x46", "fakeregfile_128x64", "fakeram7_128x64")]
 if level == "gmpd_top":
-    lefs.append(os.path.join(os.path.dirname(def_file), "..", "gmpd_port", "abstract", "gmpd_port.lef"))
+    # klayout reads relative LEF paths from the DEF's folder
+    lefs.append(os.path.abspath(os.path.join(os.path.dirname(def_file), "..", "gmpd_port", "abstract", "gmpd_port.lef")))
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
@@ -28,13 +29,12 @@ view.load_layout(def_file, options, True)
 view.cellview(0).cell.flatten(True)
 view.max_hier()
 
-# cell and macro outlines over the supply straps and the pins
+# cell and macro outlines, macro blockages, M5 straps and M4 pins
 styles = {
     "OUTLINE": ("#303030", "#d8d8d8"),
     "M4.OBS": ("#404080", "#8080c0"),
     "M4.PIN": ("#c00000", "#c00000"),
     "M5": ("#b8c8e0", "#b8c8e0"),
-    "M9": ("#e0c080", "#e0c080"),
 }
 layer = view.begin_layers()
 while not layer.at_end():

@@ -70,7 +70,10 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
 # legal placement
-detailed_placement
+# Global placement left the top's APB reset synchronizer over a partition,
+# further from a row than the legalizer's default reach of about 27 um, so the
+# reach is widened to clear a partition's height.
+detailed_placement -max_displacement {60 80}
 optimize_mirroring
 global_connect
 check_placement -verbose

@@ -111,11 +111,26 @@ if {$level eq "gmpd_port"} {
 utl::teeStringBegin
 global_route -allow_congestion -congestion_iterations 20 -verbose -congestion_report_file $build/reports/4_place_congestion.rpt
 set routing [utl::teeStringEnd]
-set congestion [lindex [regexp -inline {Final congestion report:.*?\nTotal[^\n]*} $routing] 0]
-if {$congestion eq ""} {
+set routing_log [open $build/reports/4_place_global_route.log w]
+puts $routing_log $routing
+close $routing_log
+set congestion {}
+set reading 0
+foreach line [split $routing \n] {
+  if {[string match *GRT-0096* $line]} {
+    set reading 1
+  }
+  if {$reading} {
+    lappend congestion $line
+  }
+  if {$reading && [string match Total* $line]} {
+    break
+  }
+}
+if {![string match Total* [lindex $congestion end]]} {
   puts "ERROR: the global route gave no congestion report"
   exit 1
 }
 set congestion_report [open $build/reports/4_place_congestion.txt w]
-puts $congestion_report $congestion
+puts $congestion_report [join $congestion \n]
 close $congestion_report
