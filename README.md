@@ -18,27 +18,28 @@ commit. The design is **not signed off**: it has been taken to placement only.
 
 ## Targets and results
 
-Figures come from the placement run recorded in `runs/placement-trial.rst`
-(commit named there) and from `signoff run` on the RTL. Slack at placement is
+Figures come from `make place` on commit 0f4f304 (runs port-t6-c and top-d
+in `runs/placement-trial.rst`) and from `signoff run` on the RTL of the same
+commit (`runs/function.rst`). Slack at placement is
 measured at the slow corner with ideal clocks and estimated wires; it is not a
 sign-off figure.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock | 1.048 GHz (954.2 ps) | partition WNS +92.3 ps, top WNS TOPCORE | placement, slow corner |
-| line clock | 873.5 MHz (1144.79 ps) | partition WNS +8.8 ps | placement, slow corner |
-| APB clock | 200 MHz | top WNS TOPAPB | placement, slow corner |
+| core clock | 1.048 GHz (954.2 ps) | partition WNS +90.3 ps, top WNS -4.0 ps (2 endpoints) | placement, slow corner |
+| line clock | 873.5 MHz (1144.79 ps) | partition WNS +9.7 ps, top WNS +66.8 ps | placement, slow corner |
+| APB clock | 200 MHz | top WNS +1413.5 ps | placement, slow corner |
 | throughput per port | at least 60 Gb/s | 60.22 Gb/s | bench `workload`, FIGURE port_gbps |
 | bench | all runs pass | 4 of 4 | `signoff run --only bench` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` |
-| partition size | 26,000 cells planned | 39,235 placed (39,563 synthesized) | `runs/sizing.rst` |
-| top size | 14,000 cells planned | TOPCELLS placed | placement |
-| utilization | 52% | partition 51.8%, top TOPUTIL | placement reports |
-| SLVT share | at most 32% of cells | partition 0.0%, top TOPSLVT | placement reports |
+| partition size | 26,000 cells planned | 39,190 placed (39,563 synthesized) | `runs/sizing.rst` |
+| top size | 14,000 cells planned | 35,393 placed | placement |
+| utilization | 52% | partition 51.7%; top 42.3% over the die less the partitions (top region 51.0%): open | placement reports |
+| SLVT share | at most 32% of cells | partition 6 cells, top 2 cells (0.0%) | placement reports |
 | insertion delay, skew | core 595/100 ps, line 350/80 ps | not measured | no clock tree yet |
 | hold buffers | under 10% of cell area | not measured | no hold repair yet |
 | static IR drop | 1% partition, 2% top | not measured | no routed grid yet |
-| routing, DRC, LVS | clean | not run | partition global route overflows (5,840) |
+| routing, DRC, LVS | clean | not run | global-route estimate: no overflow at either level |
 
 ## Status
 
@@ -51,9 +52,13 @@ both levels with the partition's abstract; sign-off configurations; CI.
 Open (each listed in `signoff/pending`): clock trees, scan stitching and
 lockup latches, routing, GDS, hold repair and its split by class, power and IR
 drop, DRC and LVS, gate-level simulation, equivalence, crossings on the final
-netlist, coverage, and every timing figure with parasitics. The partition's
-global routing overflows by 5,840 tracks, mostly on M2 and M3 around the
-elastic-buffer banks, which must be cured before detailed routing.
+netlist, coverage, and every timing figure with parasitics. At placement the
+top's core clock misses by 4.0 ps in the loop filter's partial products. The
+top's utilization is 42.3% against the specification's 52%, because its top
+region had to grow to legalize and the edge strips hold port buffers only.
+The partition has 39,190 cells against its planned 26,000 even at the
+smallest allowed size of six tributaries (`runs/sizing.rst`). RTL freeze has
+not been declared.
 
 ## Building and testing
 
