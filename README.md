@@ -57,8 +57,13 @@ top's core clock misses by 4.0 ps in the loop filter's partial products. The
 top's utilization is 42.3% against the specification's 52%, because its top
 region had to grow to legalize and the edge strips hold port buffers only.
 The partition has 39,190 cells against its planned 26,000 even at the
-smallest allowed size of six tributaries (`runs/sizing.rst`). RTL freeze has
-not been declared.
+smallest allowed size of six tributaries (`runs/sizing.rst`). The top's own
+placement checks report, without failing, 24 unconstrained endpoints (the scan
+outputs, `sw<k>_trib[3]`, which is constant at six tributaries, and the
+partitions' raw reset pins) and reset ports without an input delay. Until the
+chains are stitched every scan input hangs on one tie net of about 4,300
+loads. The line clock has only +9.7 ps at the partition, on `line_lock`. RTL
+freeze has not been declared.
 
 ## Building and testing
 
