@@ -10,10 +10,10 @@ CHECK_FLOORPLAN := openroad -no_init -no_splash -exit -threads 1 scripts/check_f
 ci:
 	$(MAKE) -k ci-function ci-place ci-early ci-floorplan
 
-# bench on the RTL, then mutants
+# bench and coverage on the RTL, then mutants
 ci-function:
 	signoff run signoff/gmpd_port.toml --only lock,design -j $(NUM_THREADS) --out $(CI_OUT)/port_design
-	signoff run signoff/gmpd_top.toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_OUT)/top_function
+	signoff run signoff/gmpd_top.toml --only lock,design,bench,coverage -j $(NUM_THREADS) --out $(CI_OUT)/top_function
 	signoff run signoff/gmpd_top.toml --only mutants -j $(NUM_THREADS) --out $(CI_OUT)/top_mutants
 
 # constraints and taps, on the placed partition and the synthesized top

@@ -106,3 +106,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
+
+# coverage
+[[coverage.exclude]]
+module = "elastic_buffer"
+text = ["read_next = (row_read == TOP)"]
+reason = "a read row starts at the tributary's base row and moves two rows a beat through its 24 rows, so it only ever sits at an even offset from the base, and the top row (offset 23) is never the read row"
+
+[[coverage.exclude]]
+module = "loop_filter"
+text = ["increment_sum[33:32] != 2'd0"]
+reason = "the largest feed-forward (Cm 16383, CnD 1023, both gains 2^24 - 1), proportional term (error 32767, LOOP_KP 65535) and integral term ((2^31 - 1) >> 4) add up to 3,422,322,620, below 2^32, so no input takes the increment over its upper limit"
