@@ -29,7 +29,7 @@ sdc = ["constraints/gmpd_port.sdc"]
 [[timing.port]]
 name = ["line_data", "line_valid", "line_sof"]
 modes = ["func"]
-input_ns = [-0.100, 0.74411]
+input_ns = [-0.100, 0.59411]
 
 [[timing.port]]
 name = ["line_data", "line_valid", "line_sof"]
