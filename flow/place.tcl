@@ -11,6 +11,9 @@ if {$step eq "global"} {
   read_timing_libraries {slow fast}
 }
 set_dont_use [get_lib_cells $dont_use_cells]
+if {$step ne "global"} {
+  source flow/scan_stitch.tcl
+}
 
 # scan flops, and no synthesis buffers before the placer rebuffers
 if {$step eq "global"} {
@@ -58,7 +61,6 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
-set_dont_touch [get_nets scan_in_low]
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 repair_design
