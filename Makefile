@@ -14,20 +14,24 @@ CLOCK_PERIOD_PS ?= 954
 RTL_FILES := $(RTL_DIR)/gmpd_pkg.sv $(filter-out $(RTL_DIR)/gmpd_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 PORT := $(BUILD)/gmpd_port
 TOP := $(BUILD)/gmpd_top
-ABSTRACT := $(PORT)/abstract/gmpd_port.lef $(PORT)/abstract/gmpd_port_slow.lib $(PORT)/abstract/gmpd_port_fast.lib
+ABSTRACT := $(PORT)/abstract/gmpd_port.lef $(addprefix $(PORT)/abstract/gmpd_port_,slow.lib typical.lib fast.lib)
 
 export FLOW_HOME NUM_THREADS
 
 YOSYS := yosys -q -l
 OPENROAD := openroad -no_init -no_splash -exit -log
 
-.PHONY: all synth floorplan pdn place ci-place abstract clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco ci-place abstract clean FORCE
 all: place
 
 synth: $(PORT)/1_synth.v $(TOP)/1_synth.v
 floorplan: $(PORT)/2_floorplan.odb $(TOP)/2_floorplan.odb
 pdn: $(PORT)/3_pdn.odb $(TOP)/3_pdn.odb
 place: $(PORT)/4_place.odb $(TOP)/4_place.odb
+cts: $(PORT)/5_cts.odb $(TOP)/5_cts.odb
+grt: $(PORT)/5_grt.odb $(TOP)/5_grt.odb
+route: $(PORT)/5_route.odb $(TOP)/5_route.odb
+eco: $(PORT)/5_eco.odb $(TOP)/5_eco.odb
 abstract: $(ABSTRACT)
 ci-place: $(PORT)/4_place_global.odb
 
@@ -59,7 +63,7 @@ $(BUILD)/$(1)/place_global.sha: FORCE
 	$$(call checksum,flow/place.tcl flow/scan.tcl flow/checks.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
 
 $(BUILD)/$(1)/place.sha: FORCE
-	$$(call checksum,flow/place.tcl flow/report.tcl flow/layout_image.py flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
+	$$(call checksum,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/layout_image.py flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.sha
 	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) RTL_FILES="$(RTL_FILES)" BLACK_BOXES="$(BLACK_BOXES_$(1))" \
@@ -76,6 +80,30 @@ $(BUILD)/$(1)/4_place_global.odb: $(BUILD)/$(1)/3_pdn.odb $(BUILD)/$(1)/place_gl
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place_global.odb $(BUILD)/$(1)/place.sha
 	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) PLACE_STEP=detail $(OPENROAD) $$(@D)/logs/4_place.log flow/place.tcl)
+
+$(BUILD)/$(1)/cts.sha: FORCE
+	$$(call checksum,flow/cts.tcl flow/clock_balance.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
+
+$(BUILD)/$(1)/grt.sha: FORCE
+	$$(call checksum,flow/route.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
+
+$(BUILD)/$(1)/route.sha: FORCE
+	$$(call checksum,flow/route.tcl flow/platform.tcl flow/stage.tcl)
+
+$(BUILD)/$(1)/eco.sha: FORCE
+	$$(call checksum,flow/eco.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
+
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/cts.sha
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) $(OPENROAD) $$(@D)/logs/5_cts.log flow/cts.tcl)
+
+$(BUILD)/$(1)/5_grt.odb: $(BUILD)/$(1)/5_cts.odb $(BUILD)/$(1)/grt.sha
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) ROUTE_STEP=global $(OPENROAD) $$(@D)/logs/5_grt.log flow/route.tcl)
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_grt.odb $(BUILD)/$(1)/route.sha
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) ROUTE_STEP=detail $(OPENROAD) $$(@D)/logs/5_route.log flow/route.tcl)
+
+$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/eco.sha
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) $(OPENROAD) $$(@D)/logs/5_eco.log flow/eco.tcl)
 endef
 
 BLACK_BOXES_gmpd_top := gmpd_port
@@ -89,13 +117,14 @@ $(foreach level,gmpd_port gmpd_top,$(eval $(call level_rules,$(level))))
 $(PORT)/abstract.sha: FORCE
 	$(call checksum,flow/abstract.tcl flow/platform.tcl flow/stage.tcl $(SDC_gmpd_port),$(SDC_gmpd_port))
 
-$(PORT)/abstract/gmpd_port.lef: $(PORT)/4_place.odb $(PORT)/abstract.sha
+$(PORT)/abstract/gmpd_port.lef: $(PORT)/6_final.odb $(PORT)/abstract.sha
 	$(call timed,$(PORT),LEVEL=gmpd_port BUILD_DIR=$(PORT) SDC_FILE=$(SDC_gmpd_port) VIEW=lef $(OPENROAD) $(PORT)/logs/5_abstract_lef.log flow/abstract.tcl)
 
-$(PORT)/abstract/gmpd_port_%.lib: $(PORT)/4_place.odb $(PORT)/abstract.sha
+$(PORT)/abstract/gmpd_port_%.lib: $(PORT)/6_final.odb $(PORT)/6_final.spef $(PORT)/abstract.sha
 	$(call timed,$(PORT),LEVEL=gmpd_port BUILD_DIR=$(PORT) SDC_FILE=$(SDC_gmpd_port) VIEW=$* $(OPENROAD) $(PORT)/logs/5_abstract_$*.log flow/abstract.tcl)
 
 clean:
 	rm -rf $(PORT) $(TOP)
 
 -include flow/ci.mk
+include flow/sims.mk flow/handoff.mk

@@ -1,6 +1,6 @@
 source flow/stage.tcl
 
-read_db $build/4_place.odb
+read_db $build/6_final.odb
 file mkdir $build/abstract
 
 if {$::env(VIEW) eq "lef"} {
@@ -16,10 +16,11 @@ read_timing_libraries [list $corner]
 # The views are written without the ports' driving cells, since
 # write_timing_model would count the clock port's driver into every arc.
 set ::sdc_views 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 set_derates
-set_parasitics
-estimate_parasitics -placement
+read_spef $build/6_final.spef
 
 write_timing_model -library_name gmpd_port_$corner -cell_name gmpd_port \
   $build/abstract/gmpd_port_$corner.lib

@@ -4,7 +4,7 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set macro_masters {fakeregfile_32x46 fakeregfile_128x64 fakeram7_128x64}
 
 # corner names follow the platform's WC and BC lists
-set corner_code {slow SS fast FF}
+set corner_code {slow SS typical TT fast FF}
 set vt_tags {R RVT L LVT SL SLVT}
 
 proc cell_libraries {corner vts} {

@@ -1,0 +1,156 @@
+# clock tree queries for cts.tcl, latencies in ps at the slow corner
+
+# the clock port at the root of a net, through buffers and, unless told
+# otherwise, clock gates
+proc clock_source_of {net {through_gates 1}} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      if {!$through_gates} {
+        return ""
+      }
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The mean of early and late rise arrival at the slow corner, as sign-off
+# takes it for port budgets. Arrivals are read as they stand, so the callers
+# bring timing up to date first.
+proc pin_latency {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+    if {[dict exists $corners slow]} {
+      return [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  return ""
+}
+
+# the ungated nets of the tree, each with its source and latency
+# The port nets are left out, since a macro there loads the port's driver.
+proc clock_taps {} {
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set taps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set latency [pin_latency $driver]
+    if {$latency eq ""} continue
+    # a macro or a gate must never hang behind another gate
+    set source [clock_source_of $net 0]
+    if {$source eq ""} continue
+    lappend taps [list $net $source $latency]
+  }
+  return $taps
+}
+
+# the tap of a source whose latency is nearest the target, with 0.5 ps
+# counted for each um from the pin
+proc nearest_tap {taps source target location} {
+  set best ""
+  set best_cost 0.0
+  foreach tap $taps {
+    lassign $tap net tap_source latency
+    if {$tap_source ne $source} continue
+    set distance 0.0
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+      set distance [ord::dbu_to_microns [expr {abs($x - [lindex $location 1]) + abs($y - [lindex $location 2])}]]
+    }
+    set cost [expr {abs($latency - $target) + 0.5 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "no clock tap of $source"
+  }
+  return $best
+}
+
+proc is_register {master} {
+  return [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]
+}
+
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# mean latency of the registers of each clock port
+proc register_mean_latency {} {
+  sta::worst_slack_cmd max
+  set sums {}
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register [$inst getMaster]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set source [clock_source_of [$clock_pin getNet]]
+    set latency [pin_latency $clock_pin]
+    if {$source eq "" || $latency eq ""} continue
+    dict incr counts $source
+    dict set sums $source [expr {([dict exists $sums $source] ? [dict get $sums $source] : 0.0) + $latency}]
+  }
+  set means {}
+  dict for {source count} $counts {
+    dict set means $source [expr {[dict get $sums $source] / $count}]
+  }
+  return $means
+}
+
+# mean latency of the registers behind one clock gate, through its buffers
+proc gated_mean_latency {gate} {
+  sta::worst_slack_cmd max
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  set sum 0.0
+  set count 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_register $master]} {
+        set latency [pin_latency $iterm]
+        if {$latency eq ""} continue
+        set sum [expr {$sum + $latency}]
+        incr count
+      } elseif {[string match BUF* [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {$count == 0} {
+    return 0.0
+  }
+  return [expr {$sum / $count}]
+}

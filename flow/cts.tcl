@@ -1,0 +1,131 @@
+source flow/stage.tcl
+
+read_db $build/4_place.odb
+read_timing_libraries {slow fast}
+set_dont_use [get_lib_cells $dont_use_cells]
+read_sdc $::env(SDC_FILE)
+set_derates
+set_parasitics
+
+# Clock wires are estimated on the upper layers that the tree is routed on,
+# since the platform's clock wire estimate of 51 ohm/um is for M2.
+if {$level eq "gmpd_port"} {
+  set_routing_layers -signal M2-M5 -clock M4-M5
+  set_wire_rc -clock -layer M5
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_wire_rc -clock -layer M7
+}
+
+# macros and partitions off the tree
+# The tree builder would put the macros' and partitions' clock pins on a tree
+# of their own. They are taken off it here and hung on the register tree
+# afterwards, at the latency that they need.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk core_clk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend macro_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+
+# tree
+# LVT buffers give the tree about 40 ps less insertion than RVT at SS.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
+  -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+write_stage 5_cts_tree
+
+# macros, partitions and gated branches placed on the tree by latency
+# The macros join the tree net whose arrival is nearest to 60 ps ahead of the
+# registers' mean, so that the launching flops' clock-to-output covers the
+# macros' hold time. A partition joins the net that brings its registers to
+# the top's mean. A clock gate whose registers arrive later than the mean
+# by more than 20 ps is moved up the tree by that much, since the tree builder
+# hangs every gate on a leaf and gives the gated branches two more levels.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_derates
+estimate_parasitics -placement
+source flow/clock_balance.tcl
+set taps [clock_taps]
+set register_means [register_mean_latency]
+puts "cts: register mean latency $register_means"
+
+set moves {}
+foreach gate [clock_gates] {
+  set clock_pin [$gate findITerm CLK]
+  set source [clock_source_of [$clock_pin getNet]]
+  if {![dict exists $register_means $source]} continue
+  set late [expr {[gated_mean_latency $gate] - [dict get $register_means $source]}]
+  if {$late > 20.0} {
+    lappend moves [list $gate $source [expr {[pin_latency $clock_pin] - $late}] $late]
+  }
+}
+# A partition's core clock pin leads its own registers by their mean
+# latency, which its routed run has written.
+set partition_latency 0.0
+if {$level eq "gmpd_top"} {
+  set latency_file [open $partition_build/reports/register_latency.txt]
+  set partition_latency [dict get [read $latency_file] core_clk]
+  close $latency_file
+}
+foreach entry $macro_clocks {
+  lassign $entry iterm net_name
+  set source [clock_source_of [$block findNet $net_name]]
+  if {[[$iterm getMTerm] getName] eq "core_clk"} {
+    set target [expr {[dict get $register_means $source] - $partition_latency}]
+  } else {
+    set target [expr {[dict get $register_means $source] - 60.0}]
+  }
+  set net [nearest_tap $taps $source $target [$iterm getAvgXY]]
+  $iterm connect $net
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName], target $target ps"
+}
+
+foreach move $moves {
+  lassign $move gate source target late
+  set clock_pin [$gate findITerm CLK]
+  set net [nearest_tap $taps $source $target [$clock_pin getAvgXY]]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts "cts: gate [$gate getName] late by [format %.1f $late] ps, now on [$net getName]"
+}
+estimate_parasitics -placement
+puts "cts: register mean latency [register_mean_latency]"
+
+# Port budgets count from the tree's mean arrival, so the constraints are
+# read again with the tree in place.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_derates
+set_dont_use [get_lib_cells $dont_use_cells]
+estimate_parasitics -placement
+
+# setup, then hold with the hold buffers
+# The platform bars the HB delay cells with every other xp cell; they are
+# freed for hold repair alone.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+set_dont_use $hold_cells
+
+detailed_placement -max_displacement {60 80}
+optimize_mirroring
+global_connect
+check_placement -verbose
+write_stage 5_cts
+
+source flow/stage_report.tcl
+stage_report 5_cts
