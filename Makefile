@@ -127,4 +127,4 @@ clean:
 	rm -rf $(PORT) $(TOP)
 
 -include flow/ci.mk
-include flow/sims.mk flow/handoff.mk
+include flow/sims.mk flow/handoff.mk flow/signoff.mk

@@ -1,0 +1,86 @@
+BUILD ?= build
+CHECK_REPORTS ?= $(BUILD)/reports
+FINAL_PORT_DATABASE ?= $(BUILD)/gmpd_port/6_final.odb
+FINAL_TOP_DATABASE ?= $(BUILD)/gmpd_top/6_final.odb
+FINAL_PORT_NETLIST ?= $(BUILD)/signoff/gmpd_port/layout/final.v
+FINAL_TOP_NETLIST ?= $(BUILD)/signoff/gmpd_top/layout/final.v
+FINAL_PORT_PARASITICS ?= $(BUILD)/signoff/gmpd_port/parasitics
+FINAL_TOP_PARASITICS ?= $(BUILD)/signoff/gmpd_top/parasitics
+FLAT_UNROUTED ?= 0
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+REPORT_THREADS ?= 4
+
+STA_REPORT := sta -no_splash -exit -threads $(REPORT_THREADS)
+OPENROAD_REPORT := openroad -no_init -no_splash -exit -threads $(REPORT_THREADS)
+FLAT_INPUTS = PORT_NETLIST=$(FINAL_PORT_NETLIST) TOP_NETLIST=$(FINAL_TOP_NETLIST) FLAT_UNROUTED=$(FLAT_UNROUTED)
+
+.PHONY: flat-timing clock-tree level-area hold-buffers scripts-fault
+
+# One session for each mode and corner. A session passes only with its
+# verdict line, so a crash or an error before the verdict is a miss.
+define flat_sessions
+	@mkdir -p $(CHECK_REPORTS)
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    report=$(CHECK_REPORTS)/$(1)_$${mode}_$${corner}.txt; \
+	    SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$$corner $(FLAT_INPUTS) \
+	      TOP_SPEF=$(FINAL_TOP_PARASITICS)/$$corner.spef PORT_SPEF=$(FINAL_PORT_PARASITICS)/$$corner.spef \
+	      $(STA_REPORT) scripts/$(1).tcl > $$report 2>&1 || status=1; \
+	    grep -E '^(NOTE|MISS|ERROR|FIGURE|VERDICT)' $$report; \
+	    grep -q '^VERDICT $(1) .* PASS' $$report || status=1; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
+flat-timing:
+	$(call flat_sessions,flat_timing)
+
+clock-tree:
+	$(call flat_sessions,clock_tree)
+
+level-area:
+	@mkdir -p $(CHECK_REPORTS)
+	PORT_DATABASE=$(FINAL_PORT_DATABASE) TOP_DATABASE=$(FINAL_TOP_DATABASE) $(OPENROAD_REPORT) scripts/level_area.tcl \
+	  > $(CHECK_REPORTS)/level_area.txt 2>&1; status=$$?; cat $(CHECK_REPORTS)/level_area.txt; \
+	  grep -q '^VERDICT level_area PASS' $(CHECK_REPORTS)/level_area.txt && exit $$status; exit 1
+
+# Cell area does not depend on the corner, so the fast Liberty serves.
+hold-buffers:
+	@mkdir -p $(CHECK_REPORTS)
+	SIGNOFF_CORNER=fast $(FLAT_INPUTS) $(STA_REPORT) scripts/hold_buffers.tcl \
+	  > $(CHECK_REPORTS)/hold_buffers.txt 2>&1; status=$$?; grep -v '^Warning' $(CHECK_REPORTS)/hold_buffers.txt; \
+	  grep -q '^VERDICT hold_buffers PASS' $(CHECK_REPORTS)/hold_buffers.txt && exit $$status; exit 1
+
+# Each script must fail once on a bad input, with the message that names it:
+# flat timing on a missing SPEF, the clock trees against a 1 ps target, the
+# area check on a database without a block, and the hold-buffer count on a
+# netlist whose hold cells have been renamed and swapped for plain buffers.
+FAULT_DIR := $(CHECK_REPORTS)/fault
+
+scripts-fault:
+	@mkdir -p $(FAULT_DIR)
+	if SIGNOFF_MODE=func SIGNOFF_CORNER=slow PORT_NETLIST=$(FINAL_PORT_NETLIST) TOP_NETLIST=$(FINAL_TOP_NETLIST) FLAT_UNROUTED=0 \
+	  TOP_SPEF=$(FAULT_DIR)/missing.spef PORT_SPEF=$(FINAL_PORT_PARASITICS)/slow.spef \
+	  $(STA_REPORT) scripts/flat_timing.tcl > $(FAULT_DIR)/flat_timing.txt 2>&1; then \
+	  echo "flat_timing.tcl passed without the top's SPEF"; exit 1; fi
+	grep '^ERROR input: TOP_SPEF' $(FAULT_DIR)/flat_timing.txt
+	if SIGNOFF_MODE=func SIGNOFF_CORNER=slow $(FLAT_INPUTS) \
+	  TOP_SPEF=$(FINAL_TOP_PARASITICS)/slow.spef PORT_SPEF=$(FINAL_PORT_PARASITICS)/slow.spef CLOCK_LIMITS='core_clk {1 1}' \
+	  $(STA_REPORT) scripts/clock_tree.tcl > $(FAULT_DIR)/clock_tree.txt 2>&1; then \
+	  echo "clock_tree.tcl passed a 1 ps target"; exit 1; fi
+	grep '^MISS core_clk insertion' $(FAULT_DIR)/clock_tree.txt
+	printf '%s\n' 'odb::write_db [odb::dbDatabase_create] $(FAULT_DIR)/empty.odb' > $(FAULT_DIR)/empty.tcl
+	$(OPENROAD_REPORT) $(FAULT_DIR)/empty.tcl > $(FAULT_DIR)/empty.log 2>&1
+	if PORT_DATABASE=$(FAULT_DIR)/empty.odb TOP_DATABASE=$(FINAL_TOP_DATABASE) $(OPENROAD_REPORT) scripts/level_area.tcl \
+	  > $(FAULT_DIR)/level_area.txt 2>&1; then \
+	  echo "level_area.tcl passed an empty database"; exit 1; fi
+	grep '^ERROR input: .* holds no block gmpd_port' $(FAULT_DIR)/level_area.txt
+	sed -E 's/\<hold([0-9]+)\>/delay\1/g; s/\<HB[0-9]xp67_ASAP7_75t_/BUFx2_ASAP7_75t_/g' $(FINAL_PORT_NETLIST) > $(FAULT_DIR)/gmpd_port.v
+	sed -E 's/\<hold([0-9]+)\>/delay\1/g; s/\<HB[0-9]xp67_ASAP7_75t_/BUFx2_ASAP7_75t_/g' $(FINAL_TOP_NETLIST) > $(FAULT_DIR)/gmpd_top.v
+	if SIGNOFF_CORNER=fast PORT_NETLIST=$(FAULT_DIR)/gmpd_port.v TOP_NETLIST=$(FAULT_DIR)/gmpd_top.v \
+	  $(STA_REPORT) scripts/hold_buffers.tcl > $(FAULT_DIR)/hold_buffers.txt 2>&1; then \
+	  echo "hold_buffers.tcl passed netlists without hold cells"; exit 1; fi
+	grep '^ERROR hold cells' $(FAULT_DIR)/hold_buffers.txt

@@ -1,0 +1,191 @@
+source scripts/flat_design.tcl
+
+set limit 10.0
+if {[info exists ::env(HOLD_LIMIT)]} {
+  set limit $::env(HOLD_LIMIT)
+}
+set rtl_dir rtl
+if {[info exists ::env(RTL_DIR)]} {
+  set rtl_dir $::env(RTL_DIR)
+}
+
+# synchronizer first stages
+# The first stage of gmpd_sync is the register that takes its input d. Its
+# instances are found by module name in the RTL, since synthesis flattens
+# the hierarchy into instance names.
+set source [open [file join $rtl_dir gmpd_sync.sv]]
+set text [read $source]
+close $source
+if {![regexp {(\w+)\s*<=\s*d\s*;} $text -> first_stage]} {
+  puts "ERROR rtl: no first stage found in gmpd_sync"
+  exit 1
+}
+set labels {}
+foreach file [glob -directory $rtl_dir *.sv] {
+  set source [open $file]
+  set text [read $source]
+  close $source
+  foreach {match label} [regexp -all -inline {\mgmpd_sync\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(} $text] {
+    lappend labels $label
+  }
+}
+if {![llength $labels]} {
+  puts "ERROR rtl: no gmpd_sync instance found under $rtl_dir"
+  exit 1
+}
+set first_stage_pattern [format {(^|\.)(%s)\.%s(\[|\$|$)} [join [lsort -unique $labels] |] $first_stage]
+puts "synchronizers: [lsort -unique $labels], first stage $first_stage"
+
+# cells of the five instances
+# repair_timing -hold names each cell it inserts hold<N>. The HB delay cells
+# are barred from synthesis and freed for hold repair alone, so any of them is
+# a hold cell whatever its name.
+set counts {}
+set hold_cells {}
+set by_name 0
+set by_master 0
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} continue
+  set reference [get_property $cell ref_name]
+  if {[physical_only $reference] || $reference in $macro_masters} continue
+  dict incr counts $reference
+  set local [lindex [split [get_full_name $cell] /] end]
+  if {[regexp {^hold[0-9]+$} $local]} {
+    lappend hold_cells $cell
+    incr by_name
+  } elseif {[regexp {^HB[0-9]xp67_} $reference]} {
+    lappend hold_cells $cell
+    incr by_master
+  }
+}
+
+set area_of {}
+set cell_area 0.0
+dict for {reference count} $counts {
+  set library_cell [lindex [get_lib_cells */$reference] 0]
+  dict set area_of $reference [get_property $library_cell area]
+  set cell_area [expr {$cell_area + $count * [dict get $area_of $reference]}]
+}
+puts [format "standard cells: %d, %.1f um2 over four partitions and the top" [tcl::mathop::+ {*}[dict values $counts]] $cell_area]
+
+if {![llength $hold_cells]} {
+  puts "ERROR hold cells: no cell named hold<N> and no HB delay cell, so hold repair has not run on these netlists or names its cells otherwise"
+  exit 1
+}
+puts "hold cells: $by_name by repair_timing's name, $by_master more by their HB delay master"
+
+# The FIFO macros' write pins take the line bus, which is the cross-domain
+# class, and their read pins count with the other macros.
+proc endpoint_class {pin} {
+  global first_stage_pattern
+  set cell [$pin instance]
+  set reference [get_property $cell ref_name]
+  set port [get_property $pin lib_pin_name]
+  if {($port eq "SI" && [string match SDF* $reference]) || ($port eq "D" && [string match DLLx1_* $reference])} {
+    return scan
+  }
+  if {$reference eq "fakeregfile_32x46"} {
+    return [expr {[string match w* $port] ? "cross-domain" : "macro"}]
+  }
+  if {$reference in {fakeregfile_128x64 fakeram7_128x64}} {
+    return macro
+  }
+  if {$port eq "D" && [regexp $first_stage_pattern [lindex [split [get_full_name $cell] /] end]]} {
+    return cross-domain
+  }
+  return other
+}
+
+# fan-out cones
+# A cone ends at registers, latches, clock gates, macros and the top's
+# outputs, and crosses the partitions' pins.
+set endpoint_cells {}
+foreach cell [all_registers -cells] {
+  dict set endpoint_cells [get_property $cell ref_name] 1
+}
+dict for {reference count} $counts {
+  if {[string match ICG* $reference]} {
+    dict set endpoint_cells $reference 1
+  }
+}
+
+proc cone_classes {driver} {
+  global endpoint_cells cone
+  set key [get_full_name $driver]
+  if {[info exists cone($key)]} {
+    return $cone($key)
+  }
+  set cone($key) {}
+  set classes {}
+  set net [$driver net]
+  if {$net ne "NULL"} {
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {![$pin is_load]} continue
+      if {[$pin is_top_level_port]} {
+        lappend classes other
+        continue
+      }
+      if {![$pin is_leaf]} continue
+      set load [$pin instance]
+      if {[dict exists $endpoint_cells [get_property $load ref_name]]} {
+        lappend classes [endpoint_class $pin]
+        continue
+      }
+      foreach output [get_pins -of_objects $load -filter "direction == output"] {
+        lappend classes {*}[cone_classes $output]
+      }
+    }
+    $pins finish
+  }
+  set cone($key) [lsort -unique $classes]
+  return $cone($key)
+}
+
+# classes, by priority where a cone reaches several
+set order {cross-domain macro scan other}
+set totals {}
+foreach class $order {
+  dict set totals $class {0 0.0}
+}
+set mixed 0
+set unloaded 0
+foreach cell $hold_cells {
+  set classes {}
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    lappend classes {*}[cone_classes $output]
+  }
+  set classes [lsort -unique $classes]
+  if {![llength $classes]} {
+    incr unloaded
+    set classes other
+  }
+  if {[llength $classes] > 1} {
+    incr mixed
+  }
+  foreach class $order {
+    if {$class in $classes} break
+  }
+  lassign [dict get $totals $class] count area
+  dict set totals $class [list [incr count] [expr {$area + [dict get $area_of [get_property $cell ref_name]]}]]
+}
+
+set hold_area 0.0
+foreach class $order {
+  lassign [dict get $totals $class] count area
+  set hold_area [expr {$hold_area + $area}]
+  puts [format "class %-12s %6d cells %9.1f um2 %6.2f%%" $class $count $area [expr {100.0 * $area / $cell_area}]]
+  puts [format "FIGURE hold_area_pct:%s %.2f" $class [expr {100.0 * $area / $cell_area}]]
+}
+if {$mixed || $unloaded} {
+  puts "NOTE classes: $mixed cells reach endpoints of more than one class, $unloaded drive no load"
+}
+set share [expr {100.0 * $hold_area / $cell_area}]
+puts [format "FIGURE hold_area_um2 %.1f" $hold_area]
+puts [format "FIGURE hold_area_pct %.2f" $share]
+if {$share > $limit} {
+  puts [format "VERDICT hold_buffers FAIL: %.2f%% of the standard-cell area, over the specification's %s%%" $share $limit]
+  exit 1
+}
+puts [format "VERDICT hold_buffers PASS: %.2f%% of the standard-cell area, at most %s%%" $share $limit]
