@@ -16,7 +16,8 @@ PORT := $(BUILD)/gmpd_port
 TOP := $(BUILD)/gmpd_top
 ABSTRACT := $(PORT)/abstract/gmpd_port.lef $(addprefix $(PORT)/abstract/gmpd_port_,slow.lib typical.lib fast.lib)
 
-export FLOW_HOME NUM_THREADS
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME NUM_THREADS PYTHON_EXE
 
 YOSYS := yosys -q -l
 OPENROAD := openroad -no_init -no_splash -exit -log
@@ -128,3 +129,31 @@ clean:
 
 -include flow/ci.mk
 include flow/sims.mk flow/handoff.mk flow/signoff.mk
+
+# Whole sign-off: both levels to GDS, the command on the partition and then on
+# the top, the project's own checks and simulations, then the figures. Every
+# step runs even after another has failed, and the target fails if any did.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
+OWN_CHECKS := flat-timing clock-tree level-area hold-buffers scripts-fault sims sims-fault
+
+.PHONY: signoff signoff-port signoff-top own-checks figures
+
+signoff:
+	$(MAKE) -k signoff-port signoff-top own-checks; status=$$?; \
+	  $(MAKE) figures; exit $$status
+
+signoff-port: $(PORT)/6_final.gds $(ABSTRACT)
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/gmpd_port.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/gmpd_port 2>&1 | tee $(SIGNOFF_LOGS)/gmpd_port.log
+
+signoff-top: $(TOP)/6_final.gds signoff-port
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/gmpd_top.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/gmpd_top 2>&1 | tee $(SIGNOFF_LOGS)/gmpd_top.log
+
+own-checks: signoff-top
+	$(MAKE) -k $(OWN_CHECKS) PORT_NETLIST=$(PORT)/6_final.v TOP_NETLIST=$(TOP)/6_final.v \
+	  2>&1 | tee $(SIGNOFF_LOGS)/own_checks.log
+
+figures:
+	$(PYTHON_EXE) scripts/figures.py $(SIGNOFF_OUT) $(CHECK_REPORTS) | tee $(SIGNOFF_OUT)/figures.txt
