@@ -86,7 +86,7 @@ $(BUILD)/$(1)/cts.sha: FORCE
 	$$(call checksum,flow/cts.tcl flow/clock_balance.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
 
 $(BUILD)/$(1)/grt.sha: FORCE
-	$$(call checksum,flow/route.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
+	$$(call checksum,flow/route.tcl flow/hold_delays.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
 
 $(BUILD)/$(1)/route.sha: FORCE
 	$$(call checksum,flow/route.tcl flow/platform.tcl flow/stage.tcl)

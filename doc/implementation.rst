@@ -685,12 +685,14 @@ Partition ports
 ~~~~~~~~~~~~~~~
 
 The partition's budgets are derived from the top's and written in its own
-sign-off configuration. The line budgets count from the edge at the partition's
-``line_clk`` pin, and all others from the mean arrival at the partition's
-registers. Setup budgets come from the worst copy for setup (ports 0 and 3,
+sign-off configuration and in ``constraints/gmpd_port.sdc``. They count from
+the mean clock arrival at the partition's registers. Line and switch ports
+pass straight to the top's pins through one ``BUFx4_ASAP7_75t_R`` port buffer
+each (45 ps at SS, 15 ps at FF), and the top's line clock passes a like buffer.
+The top's mean core arrival may lie 50 ps from the partition's, half the 100 ps
+skew limit. Setup budgets come from the worst copy for setup (ports 0 and 3,
 with the long bus over the neighbouring partition) and hold budgets from the
-worst copy for hold (ports 1 and 2, with the short bus). The strip's port
-buffer is taken at 42 ps at SS and 20 ps at FF (estimate).
+worst copy for hold (ports 1 and 2, with the short bus).
 
 .. list-table::
    :header-rows: 1
@@ -698,69 +700,57 @@ buffer is taken at 42 ps at SS and 20 ps at FF (estimate).
    * - ports
      - max (setup)
      - min (hold)
-     - driver or load
      - derivation
    * - ``line_data``, ``line_valid``, ``line_sof`` in
-     - 759.1 ps (66.3%)
-     - -15 ps
-     - ``BUFx4_ASAP7_75t_R``
-     - the top's 744.1 ps and 0 ps, plus or minus 15 ps for the mismatch
-       between the strip's data and clock buffers
+     - 594.1 ps
+     - -80 ps
+     - the top's 744.1 ps less the 150 ps line tree at SS, which the top's
+       budget from its clock pin already spends. The min is the line tree at
+       FF (about 70 ps) and 10 ps of mismatch between the strip's data and
+       clock buffers
    * - ``line_lock``, ``line_slip`` out
-     - 828.1 ps (72.3%)
+     - 984.1 ps
      - 0 ps
-     - 2 fF
-     - 744.1 ps plus the strip's clock and data buffers, 42 ps each
-   * - ``sw_data``, ``sw_valid``, ``sw_trib``, ``sw_ready`` out,
-       ``sw_credit_valid``, ``sw_credit_trib`` in
-     - 501.4 ps (52.5%)
-     - -10 ps
-     - 2 fF, ``BUFx4_ASAP7_75t_R``
-     - 429.4 ps plus the strip buffer (42 ps) and the 30 ps allowed between the
-       two levels' registers. The min is the strip's 20 ps less those 30 ps
+     - 744.1 ps plus the line tree at SS (150 ps) and the strip's clock and
+       data buffers (45 ps each)
+   * - ``sw_`` ports, in and out
+     - 524.4 ps
+     - -35 ps
+     - 45% of 954.2 ps plus the strip buffer (45 ps) and 50 ps between the two
+       levels' mean arrivals. The min is the strip's 15 ps less those 50 ps
    * - ``st_``, ``ev_``, ``cfg_rvalid``, ``cfg_rdata`` out
-     - 286.3 ps (30%)
-     - -42 ps
-     - 12 fF for setup, 3 fF for hold
-     - the top needs 5 ps of wire over 75 µm of M7, 16 ps of register setup
-       and 30 ps of skew, about 51 ps. The min covers 12 ps of register hold
-       and 30 ps of skew
+     - 100 ps
+     - -60 ps
+     - the top's wire over 80 µm of M6 and M7 (10 ps), its register's setup
+       (35 ps) and 50 ps between the levels. The min covers 10 ps of register
+       hold less those 50 ps
    * - ``inc_``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
        ``cfg_live`` in
-     - 286.3 ps (30%)
-     - 10 ps
-     - ``BUFx4_ASAP7_75t_R``
-     - the top's register (91 ps), its buffer into 75 µm of wire (50 ps), the
-       wire (5 ps) and 30 ps of skew, 176 ps. The min is 39 ps of
-       clock-to-output and 2 ps of wire less 30 ps of skew
-   * - ``scan_in[7:0]`` in (``shift``)
-     - 6.0 ns
-     - 4.5 ns
-     - ``BUFx4_ASAP7_75t_R``
-     - the previous segment ends in a lockup latch that changes at the falling
-       edge, 5.0 ns
-   * - ``scan_in[8]`` in (``shift``)
-     - 5.5 ns
+     - 190 ps
+     - -20 ps
+     - the top's register (65 ps), its ``BUFx4`` into the wire (65 ps), the
+       wire (10 ps) and 50 ps between the levels. The min is 30 ps of
+       clock-to-output at FF less those 50 ps
+   * - ``scan_in`` in
+     - 60% of the period
      - 0 ps
-     - ``BUFx4_ASAP7_75t_R``
-     - the top's 5.0 ns plus up to 0.5 ns from the south edge
-   * - ``scan_out[8:0]`` out (``shift``)
-     - 2.0 ns
-     - -0.5 ns
-     - 12 fF
-     - the next segment's route and setup, with margin
+     - the previous segment ends in a lockup latch that changes at the falling
+       edge
+   * - ``scan_out`` out
+     - 10% of the period
+     - 0 ps
+     - the next segment's route and setup
    * - ``core_rst_n``, ``line_rst_n``
      - asynchronous
      -
-     -
-     - bound of one period of each clock that takes them
+     - bound of one core period, the shorter of the two
 
-Within these budgets the partition keeps
-1144.79 - 759.11 + 104.5 - 55 - 34.34 = 400.84 ps for the line bus to its FIFO
-macros (with 110 ps of partition tree at SS, 104.5 ps early-derated),
-1144.79 - 828.11 - 34.34 = 282.34 ps from its ``line_clk`` pin to its lock and
-slip pins, 954.2 - 501.4 - 28.6 = 424.2 ps for its switch paths and
-954.2 - 286.3 - 28.6 = 639.3 ps for its paths to and from the top region.
+Within these budgets the line bus has
+1144.79 - 594.1 - 34.34 - 50 = 466.4 ps at SS from its pins to the FIFO macros,
+less the amount by which the macros' write clock leads the registers' mean,
+and must take at least 80 + 50 + 8 = 138 ps at FF, less that lead at FF. The
+hold cells in front of the macros have to fit both, which needs a delay ratio
+between SS and FF of about three or less, as the ``HB`` cells have.
 
 Hold
 ----
@@ -828,9 +818,10 @@ Scan
      - lockup latches
    * - c = 0 to 7
      - core
-     - ``scan_in[c]``, top segment A, ``u_port1``, ``u_port0``, ``u_port2``,
-       ``u_port3``, top segment B, ``scan_out[c]``
-     - at the end of segment A and of each partition segment
+     - ``scan_in[c]``, top head segment, ``u_port0``, ``u_port1``, ``u_port2``,
+       ``u_port3``, top tail segment, ``scan_out[c]``
+     - at the end of the head segment, of each partition segment and of the
+       tail segment
    * - c = 8 to 11
      - line of port k = c - 8
      - ``scan_in[c]``, chain 8 of ``u_port<k>``, ``scan_out[c]``
@@ -838,19 +829,20 @@ Scan
    * - c = 12
      - APB
      - ``scan_in[12]``, the top's APB flops, ``scan_out[12]``
-     - none, the chain stays in the top
+     - at the end of the chain
 
 Inside the partition chains 0 to 7 are pass-through segments of the core chains
-and chain 8 is its line chain, on ``scan_in[8:0]`` and ``scan_out[8:0]``. Each
-partition's core flops are split evenly over its eight segments, and the top's
-core flops over segments A and B of the eight chains. Segments are stitched by
-location and ordered along the clock tree's leaves, which keeps each hop short
-and between flops of one leaf buffer. Segment A and segment B both stand in the
-top region. The order of the partitions follows their places, from the top
-region through port 1 to port 0, then back over port 1 and the top region to
-ports 2 and 3. At 100 MHz the length of these routes is not a timing concern.
-The reset synchronizers are not on chains. Chain lengths are measured after
-scan insertion.
+and chain 8 is its line chain, on ``scan_in[8:0]`` and ``scan_out[8:0]``. The
+partition's core flops are split into eight strips of equal flop count from
+west to east, one segment each, and the top's core flops into the head and
+tail segments of the eight chains. Within a strip the flops are ordered in a
+serpentine over their places after global placement, starting near the
+segment's input pin and ending near its output pin. The partitions follow the
+order in which the RTL connects them, port 0 to port 3. At 100 MHz the length
+of these routes is not a timing concern. The reset synchronizers are not on
+chains, and no segment ends on the first stage of a synchronizer. Each level's
+chain list is written to ``reports/scan_chains.txt`` by the placement stage,
+and the scan shift simulation checks every chain against it.
 
 Threshold voltages
 ------------------

@@ -42,7 +42,11 @@ if {$step eq "global"} {
   repair_timing -setup -repair_tns 100 -skip_last_gasp
   set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   unset_dont_use $hold_cells
+  source flow/hold_delays.tcl
+  set delay_cells [pin_delays [fifo_write_pins] 3 global_routing]
   repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+  incr delay_cells [pin_delays [hold_miss_pins] 3 global_routing]
+  puts "hold: $delay_cells delay cells at endpoints"
   set_dont_use $hold_cells
   global_route -start_incremental
   detailed_placement
