@@ -35,7 +35,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   repair_design
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement {60 80}
   global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_design.rpt
 
   estimate_parasitics -global_routing
@@ -49,7 +49,7 @@ if {$step eq "global"} {
   puts "hold: $delay_cells delay cells at endpoints"
   set_dont_use $hold_cells
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement {60 80}
   global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_timing.rpt
 
   global_connect
