@@ -83,7 +83,7 @@ $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place_global.odb $(BUILD)/$(1)/place.
 	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) PLACE_STEP=detail $(OPENROAD) $$(@D)/logs/4_place.log flow/place.tcl)
 
 $(BUILD)/$(1)/cts.sha: FORCE
-	$$(call checksum,flow/cts.tcl flow/clock_balance.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
+	$$(call checksum,flow/cts.tcl flow/clock_balance.tcl flow/hold_delays.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
 
 $(BUILD)/$(1)/grt.sha: FORCE
 	$$(call checksum,flow/route.tcl flow/hold_delays.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))

@@ -56,6 +56,7 @@ set_propagated_clock [all_clocks]
 set_derates
 estimate_parasitics -placement
 source flow/clock_balance.tcl
+source flow/hold_delays.tcl
 set taps [clock_taps]
 set register_means [register_mean_latency]
 puts "cts: register mean latency $register_means"
@@ -73,6 +74,7 @@ foreach gate [clock_gates] {
 # A partition's core clock pin leads its own registers by their mean
 # latency, which its routed run has written.
 set partition_latency 0.0
+set macros_on_tap {}
 if {$level eq "gmpd_top"} {
   set latency_file [open $partition_build/reports/register_latency.txt]
   set partition_latency [dict get [read $latency_file] core_clk]
@@ -88,7 +90,31 @@ foreach entry $macro_clocks {
   }
   set net [nearest_tap $taps $source $target [$iterm getAvgXY]]
   $iterm connect $net
+  if {[[$iterm getMTerm] getName] ne "core_clk"} {
+    dict lappend macros_on_tap [$net getName] $iterm
+  }
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName], target $target ps"
+}
+
+# The macros on one tap get a buffer of their own at their pins, so that
+# their 25 fF clock pins and the wire to them do not slow the registers on
+# that tap. Hung straight on the root, the FIFO macros moved the line
+# registers' mean from 83 to 137 ps.
+dict for {net_name iterms} $macros_on_tap {
+  set pins {}
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lappend pins [get_pins [iterm_name $iterm]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count [llength $iterms]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
+    -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+    -buffer_name macro_clock -net_name macro_clock
+  puts "cts: $count macro clock pins on tap $net_name behind their own buffer"
 }
 
 foreach move $moves {
@@ -118,7 +144,10 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
+set delay_cells [pin_delays [fifo_write_pins] 4]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+incr delay_cells [pin_delays [hold_miss_pins] 3]
+puts "hold: $delay_cells delay cells at endpoints"
 set_dont_use $hold_cells
 
 detailed_placement -max_displacement {60 80}
