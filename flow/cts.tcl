@@ -100,6 +100,7 @@ foreach entry $macro_clocks {
 # their 25 fF clock pins and the wire to them do not slow the registers on
 # that tap. Hung straight on the root, the FIFO macros moved the line
 # registers' mean from 83 to 137 ps.
+estimate_parasitics -placement
 dict for {net_name iterms} $macros_on_tap {
   set pins {}
   set x 0
