@@ -44,34 +44,44 @@ proc pin_latency {iterm} {
 }
 
 # the ungated nets of the tree, each with its source and latency
-# The port nets are left out, since a macro there loads the port's driver.
+# The clock ports' own nets are taps of latency 0, marked so that only a
+# load behind a buffer of its own is hung there, since a macro or partition
+# straight on them loads the port's driver.
 proc clock_taps {} {
   sta::worst_slack_cmd max
   set block [ord::get_db_block]
   set taps {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend taps [list [$bterm getNet] [$bterm getName] 0.0 port]
+      }
+    }
+  }
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
+    if {[$net getSigType] ne "CLOCK"} continue
     if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set latency [pin_latency $driver]
     if {$latency eq ""} continue
     # a macro or a gate must never hang behind another gate
     set source [clock_source_of $net 0]
     if {$source eq ""} continue
-    lappend taps [list $net $source $latency]
+    lappend taps [list $net $source $latency tree]
   }
   return $taps
 }
 
 # the tap of a source whose latency is nearest the target, with 0.5 ps
 # counted for each um from the pin
-proc nearest_tap {taps source target location} {
+proc nearest_tap {taps source target location {ports 0}} {
   set best ""
   set best_cost 0.0
   foreach tap $taps {
-    lassign $tap net tap_source latency
-    if {$tap_source ne $source} continue
+    lassign $tap net tap_source latency kind
+    if {$tap_source ne $source || ($kind eq "port" && !$ports)} continue
     set distance 0.0
     set driver [$net getFirstOutput]
     if {$driver ne "NULL"} {

@@ -85,10 +85,12 @@ foreach entry $macro_clocks {
   set source [clock_source_of [$block findNet $net_name]]
   if {[[$iterm getMTerm] getName] eq "core_clk"} {
     set target [expr {[dict get $register_means $source] - $partition_latency}]
+    set net [nearest_tap $taps $source $target [$iterm getAvgXY]]
   } else {
-    set target [expr {[dict get $register_means $source] - 60.0}]
+    # 25 ps for the macros' own buffer
+    set target [expr {[dict get $register_means $source] - 60.0 - 25.0}]
+    set net [nearest_tap $taps $source $target [$iterm getAvgXY] 1]
   }
-  set net [nearest_tap $taps $source $target [$iterm getAvgXY]]
   $iterm connect $net
   if {[[$iterm getMTerm] getName] ne "core_clk"} {
     dict lappend macros_on_tap [$net getName] $iterm
