@@ -561,30 +561,37 @@ Core clock. ``core_clk`` enters on the west edge at the middle of the top
 region and runs 72.5 µm on M6 and M7 to the root at the centre of the region.
 From the root the branches reach the partitions' ``core_clk`` pins 16.6 µm
 away for ports 1 and 2 and 79.8 µm away for ports 0 and 3. The branches of
-ports 1 and 2 are padded to match. The top's tree takes each partition's
-``core_clk`` pin as a sink with the partition's measured insertion delay, and
-its own registers hang from a branch with delay buffers ahead of their
-fan-out, so that they match the partitions' leaves. Without that match the
+ports 1 and 2 are padded to match. The top's tree hangs each partition's
+``core_clk`` pin at the latency that brings the partition's registers to the
+mean of the top's own registers (see below). Without that match the
 switch ports would lose the difference between the top's and the partitions'
 insertion delays, about 250 ps (estimate), from their 45% budget. The skew
 limit of 100 ps is divided into 50 ps among the registers of a partition, 20
 ps between the four partition pins, and 30 ps between the top's registers and
 the partitions' mean.
 
-Macro clock pins on the core clock (the FIFO read side, both elastic-buffer
-banks and the top's SRAMs) hang on a tap about 30 ps earlier at FF than the
-flops that launch into them (about 60 ps at SS). The skew limit applies to
-registers, and this offset is reported apart. See Hold for its derivation.
+Macro clock pins are taken off the tree before it is built and hung on it
+afterwards by latency. Each macro joins the ungated tap whose latency at SS is
+nearest to 85 ps ahead of the mean of its clock's registers, counting 0.5 ps
+for each µm from the pin, and the macros on one tap get a ``BUFx8`` of their
+own at their pins, which puts them about 60 ps ahead of the registers. A macro
+never hangs behind a clock gate. The FIFO macros' write clocks hang on the
+``line_clk`` port's own net in this way. The skew limit applies to registers,
+and the macros' lead is reported apart. See Hold for its derivation.
+
+At the top a partition's ``core_clk`` pin joins the tap whose latency is
+nearest to the top registers' mean less the partition's own mean register
+latency, which the partition's routed run writes to
+``reports/register_latency.txt``.
 
 Line clock. The only line-domain cell of the top is one buffer in the west
 strip between ``line<k>_clk`` and the partition's ``line_clk`` pin, which
 stands at the middle of the partition's west edge. Inside the partition the
-tree stays in the west gap. The FIFO macros' write clocks take the first tap,
-the ``line_lock`` and ``line_slip`` flops the next, and the rest of
-``line_write`` the level after. The tree is kept to about 150 ps at SS from
-the top's pin to the FIFO macros and the lock and slip flops, well under the
-350 ps limit, because every picosecond of it adds to hold at the FIFO macros
-and to the lock and slip output path.
+tree builder gives the line registers two levels of buffers, and the FIFO
+macros' write clocks have their own buffer on the port's net. The registers'
+mean is about 85 ps at SS, well under the 350 ps limit and the 150 ps that the
+partition's line budgets allow for, because every picosecond of it adds to
+hold at the FIFO macros and to the lock and slip output path.
 
 APB clock. ``apb_clk`` enters on the south edge and crosses ports 3 and 2 on M7
 to the APB slave at the west end of the top region.
