@@ -560,8 +560,7 @@ Clock trees
 Core clock. ``core_clk`` enters on the west edge at the middle of the top
 region and runs 72.5 µm on M6 and M7 to the root at the centre of the region.
 From the root the branches reach the partitions' ``core_clk`` pins 16.6 µm
-away for ports 1 and 2 and 79.8 µm away for ports 0 and 3. The branches of
-ports 1 and 2 are padded to match. The top's tree hangs each partition's
+away for ports 1 and 2 and 79.8 µm away for ports 0 and 3. The top's tree hangs each partition's
 ``core_clk`` pin at the latency that brings the partition's registers to the
 mean of the top's own registers (see below). Without that match the
 switch ports would lose the difference between the top's and the partitions'
