@@ -23,10 +23,11 @@ if {$level eq "gmpd_port"} {
 }
 
 if {$step eq "global"} {
-  # Half of each layer's tracks are held back, more on M2, where the cells'
-  # pins crowd the detailed router.
-  set_global_routing_layer_adjustment M2 0.5
-  set_global_routing_layer_adjustment M3-$top_layer 0.3
+  # A share of each layer's tracks is held back for the detailed router, more
+  # on M2, where the cells' pins crowd it. At 0.5 on M2 and 0.3 above, the
+  # partition's delay cells at the FIFO macros left 649 of overflow.
+  set_global_routing_layer_adjustment M2 0.35
+  set_global_routing_layer_adjustment M3-$top_layer 0.2
   pin_access
   global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $build/reports/5_grt_congestion.rpt
