@@ -146,14 +146,16 @@ if {$level eq "gmpd_port"} {
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
   source $platform_dir/openRoad/make_tracks.tcl
 
-  # crossing FIFO column about 5 um in, pins facing the line pins
+  # Crossing FIFO column about 10 um in, pins facing the line pins. The gap
+  # holds the port buffers and the delay cells of the line bus, and the read
+  # data's way round the column. At 5 um global route overflowed there.
   set fifo [instances_of fakeregfile_32x46]
   set pitch [expr {($height - 2 * $margin) / [llength $fifo]}]
   set index 0
   foreach inst $fifo {
     set macro_height [microns [[$inst getMaster] getHeight]]
     set y [expr {$height - $margin - ($index + 1) * $pitch + ($pitch - $macro_height) / 2}]
-    place_fixed $inst 4.992 $y R0
+    place_fixed $inst 10.08 $y R0
     incr index
   }
 

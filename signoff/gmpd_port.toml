@@ -29,12 +29,12 @@ sdc = ["constraints/gmpd_port.sdc"]
 [[timing.port]]
 name = ["line_data", "line_valid", "line_sof"]
 modes = ["func"]
-input_ns = [-0.080, 0.59411]
+input_ns = [-0.060, 0.59411]
 
 [[timing.port]]
 name = ["line_data", "line_valid", "line_sof"]
 modes = ["shift"]
-input_ns = [-0.080, 6.5]
+input_ns = [-0.060, 6.5]
 
 [[timing.port]]
 name = ["line_lock", "line_slip"]
