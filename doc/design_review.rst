@@ -120,7 +120,7 @@ are named by their ``+test`` argument.
        line bit went round the column, about 55 µm more wire on the line bus.
      - minor
      - The FIFO macros are placed R0 with their pins toward the west edge,
-       5.00 µm in, and the port buffers and delay cells stand in the gap. The
+       10.08 µm in, and the port buffers and delay cells stand in the gap. The
        read bus takes the detour instead, with 660.6 ps for it
        (implementation plan, Partition).
      - The partition placement run, with the line input slack at SS and the

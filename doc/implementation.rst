@@ -260,17 +260,18 @@ M4, and the macros obstruct M1 to M4. The partition has no horizontal layer
 above M4, so no signal can cross a macro from west to east.
 
 The FIFO macros are placed R0 so that their pins face the line pins across a
-gap of 5.00 µm from the outline. Each line bit then runs straight from its pin
+gap of 10.08 µm from the outline. Each line bit then runs straight from its pin
 through its port buffer and delay cells to the macro, and nothing else stands
 in the way of the line bus, which has about 400 ps at SS (see Line bus). The
 pins of the bits that a macro stores are placed level with that macro. The
-macros are spread evenly over the core height, each centred in its third, with
-3.90 µm between them and 1.95 µm at each end. The gap west of the column has
-3.38 µm of rows (5.00 - 0.54 - 1.08) over the 62.10 µm height, 209.9 µm². It
-holds the line port buffers, the line delay cells, ``line_write`` with the
+macros are spread evenly over the core height, each centred in its third. The
+gap holds the line port buffers, the line delay cells, ``line_write`` with the
 ``line_lock`` and ``line_slip`` flops, the line side's synchronizers and the
-FIFO read-address flops, which stand at the macro pins. These take about 93
-µm², 44% of the gap (estimate).
+FIFO read-address flops, which stand at the macro pins. The first gap of
+5.00 µm held them at placement, but with the delay cells of the clock tree
+stage (787 cells) global route overflowed there by 134, every overflow west
+of x = 20 µm (run record ``runs/clock-tree-and-hold.rst``), so the gap was
+doubled.
 
 The FIFO read bus (138 bits) leaves each macro westward into the same gap and
 turns east through the gaps between the macros and around the ends of the

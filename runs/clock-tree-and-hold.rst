@@ -108,3 +108,21 @@ hold cells (``hold*``). A trial of the same delay cells on the cts-b database
 with the resizer's hold repair after them ended at -11.3 ps on
 ``line_slip``, whose input path has no setup room for a cell, and at -3.9 ps
 of setup at one FIFO write pin. Neither trial is kept.
+
+Global route beside the FIFO column
+-----------------------------------
+
+The first global route after cts-e failed::
+
+    M2   216650   127661   58.92%   1 / 0 / 29
+    Total 1086482 412504   37.97%   3 / 7 / 134
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Every one of the 105 congested cells lay west of x = 20 µm, in the 5 µm gap
+between the west edge and the FIFO column, which held the 141 line port
+buffers, the 787 delay cells of the clock tree stage and the FIFO read bus on
+its way round the column. With 0.5 on M2 and 0.3 above held back the overflow
+was 649, with 0.35 and 0.2 it was 134. The column now stands 10.08 µm in. The
+line registers' mean at FF after cts-e was 43 ps, so the line inputs' minimum
+is now -60 ps (a 45 ps tree and 15 ps of buffer mismatch), which takes about
+20 ps of FF delay off every line bit's delay cells.
