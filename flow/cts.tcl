@@ -36,7 +36,9 @@ foreach inst [$block getInsts] {
 }
 
 # tree
-# LVT buffers give the tree about 40 ps less insertion than RVT at SS.
+# LVT clock buffers, the faster of the two flavours that synthesis maps to.
+# The tree gets no non-default rule, since repair_timing after it stops with
+# ODB-0445 on nets that carry one.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
@@ -48,8 +50,9 @@ write_stage 5_cts_tree
 # registers' mean, so that the launching flops' clock-to-output covers the
 # macros' hold time. A partition joins the net that brings its registers to
 # the top's mean. A clock gate whose registers arrive later than the mean
-# by more than 20 ps is moved up the tree by that much, since the tree builder
-# hangs every gate on a leaf and gives the gated branches two more levels.
+# by more than 20 ps is moved up the tree by that much. The tree builder
+# balances the gated branches to within that on the partition, so the move
+# is a guard.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -93,17 +96,19 @@ foreach entry $macro_clocks {
   }
   $iterm connect $net
   if {[[$iterm getMTerm] getName] ne "core_clk"} {
-    dict lappend macros_on_tap [$net getName] $iterm
+    dict lappend macros_on_tap [list [$net getName] [[$iterm getInst] getName]] $iterm
   }
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName], target $target ps"
 }
 
-# The macros on one tap get a buffer of their own at their pins, so that
-# their 25 fF clock pins and the wire to them do not slow the registers on
+# Each macro's clock pins on one tap get a buffer of their own at the pins,
+# so that their 25 fF each and the wire to them do not slow the registers on
 # that tap. Hung straight on the root, the FIFO macros moved the line
-# registers' mean from 83 to 137 ps.
+# registers' mean from 83 to 137 ps. One buffer for both banks' four pins
+# saw 114 fF and a 342 ps slew at global route.
 estimate_parasitics -placement
-dict for {net_name iterms} $macros_on_tap {
+dict for {key iterms} $macros_on_tap {
+  lassign $key net_name inst_name
   set pins {}
   set x 0
   set y 0
@@ -117,7 +122,7 @@ dict for {net_name iterms} $macros_on_tap {
   insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
     -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
     -buffer_name macro_clock -net_name macro_clock
-  puts "cts: $count macro clock pins on tap $net_name behind their own buffer"
+  puts "cts: $count clock pins of $inst_name on tap $net_name behind their own buffer"
 }
 
 foreach move $moves {

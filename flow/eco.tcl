@@ -9,9 +9,9 @@ set_derates
 set_parasitics
 set_dont_use [get_lib_cells $dont_use_cells]
 if {$level eq "gmpd_port"} {
-  set top_layer M5
+  set_routing_layers -signal M2-M5 -clock M4-M5
 } else {
-  set top_layer M7
+  set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
 # extracted parasitics, one set for both corners
@@ -72,8 +72,7 @@ if {[llength $changed] > 0} {
 }
 global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
 if {[llength $changed] > 0} {
-  detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 \
-    -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+  detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 if {![design_is_routed]} {
   puts "ERROR: nets left unrouted"

@@ -69,7 +69,7 @@ if {![grt::have_routes]} {
   read_guides $build/5_grt.guide
 }
 detailed_route -output_drc $build/reports/5_route_drc.rpt -output_maze $build/reports/5_route_maze.log \
-  -droute_end_iter 64 -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1 \
+  -droute_end_iter 64 -verbose 1 \
   -drc_report_iter_step 5
 if {![design_is_routed]} {
   puts "ERROR: nets left unrouted"
