@@ -92,7 +92,7 @@ $(BUILD)/$(1)/route.sha: FORCE
 	$$(call checksum,flow/route.tcl flow/platform.tcl flow/stage.tcl)
 
 $(BUILD)/$(1)/eco.sha: FORCE
-	$$(call checksum,flow/eco.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
+	$$(call checksum,flow/eco.tcl flow/extract.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/cts.sha
 	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) $(OPENROAD) $$(@D)/logs/5_cts.log flow/cts.tcl)

@@ -15,16 +15,16 @@ if {$level eq "gmpd_port"} {
 }
 
 # extracted parasitics, one set for both corners
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-  global build platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build/5_eco.spef
+proc extract {database} {
+  global build
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$build/5_eco.spef \
+    openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) -log $build/logs/5_eco_extract.log \
+    flow/extract.tcl >@ stdout 2>@ stderr
   foreach corner {slow fast} {
     read_spef -corner $corner $build/5_eco.spef
   }
 }
-extract
+extract $build/5_route.odb
 source flow/stage_report.tcl
 stage_report 5_eco_before
 
@@ -81,7 +81,7 @@ if {![design_is_routed]} {
 global_connect
 write_stage 5_eco
 
-extract
+extract $build/5_eco.odb
 stage_report 5_eco
 
 # mean register latency, which the top's tree allows for
