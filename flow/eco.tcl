@@ -14,6 +14,17 @@ if {$level eq "gmpd_port"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# A net that has an instance's name makes the SPEF reader take the net's
+# nodes for that instance's pins (STA-1652), which leaves the net without
+# parasitics. The clock tree stage's macro clock buffers and their nets
+# share names, so such nets are renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # extracted parasitics, one set for both corners
 proc extract {database} {
   global build
@@ -24,13 +35,13 @@ proc extract {database} {
     read_spef -corner $corner $build/5_eco.spef
   }
 }
-extract $build/5_route.odb
+write_stage 5_eco_renamed
+extract $build/5_eco_renamed.odb
 source flow/stage_report.tcl
 stage_report 5_eco_before
 
 # The routed design's last setup and hold misses are repaired in place. Only
 # new and resized cells move, and only their nets are routed again.
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
