@@ -3,8 +3,8 @@ Partition to GDS
 
 The partition run (port-route) went from the stitched placement through the
 clock tree, global and detailed route, the ECO stage and the final stage to
-GDS and its three timing views, with the flow of commit 0fb95b1 on 8 and 12
-threads. Slack is the flow's own: SS for setup and FF for hold, from
+GDS and its three timing views on 8 and 12 threads. Every stage's inputs are
+those of commit d1a9b40, as the stage checksums show. Slack is the flow's own: SS for setup and FF for hold, from
 placement-estimated wires at the tree stage, from the global route at
 ``5_grt`` and from the platform's extraction rules after routing.
 
