@@ -15,6 +15,11 @@ model = ["rtl/macros/fakeregfile_32x46.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# the top's SRAMs, which the top's bench around the partition needs
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
 # modes
 [[mode]]
 name = "func"
@@ -34,7 +39,7 @@ input_ns = [-0.060, 0.59411]
 [[timing.port]]
 name = ["line_data", "line_valid", "line_sof"]
 modes = ["shift"]
-input_ns = [-0.060, 6.5]
+input_ns = [-0.060, 6.35]
 
 [[timing.port]]
 name = ["line_lock", "line_slip"]
@@ -121,3 +126,13 @@ reason = "scan flops, chains and lockup latches are added by the flow after synt
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1) at the end of every scan segment that leaves a level, added by the flow"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]", "st_trib[3]", "sw_trib[3]"]
+reason = "the widest configuration read (Cm, CnD and two flags) has 26 bits, and at six tributaries a tributary number needs three of the four bits of st_trib and sw_trib, and the other bits are driven low"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the partition's writable registers (slot map entries and tributary enables) take bits 7 to 0 of the 32-bit configuration bus, and the other bits have no register behind them"
