@@ -2,12 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow or of ``signoff`` that decided something.
-Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, the
-specification's uncertainty, estimated wires and ideal clocks, since no level
-has a clock tree yet. Overflow is the total of a global route made for the
-congestion estimate and not kept. No run has reached detailed routing, so there
-is no DRC count and no hold figure after repair. Cell counts exclude taps and
-macros.
+Setup slack is at the slow corner (SS, 0.63 V, 100 C) and hold slack at the
+fast corner (FF), with 5% derates and the specification's uncertainty. Up to
+placement the clocks are ideal and the wires estimated, and hold is not timed.
+From the clock tree stage on, the clocks are propagated; wires are estimated
+from placement or the global route, and extracted after detailed routing.
+Overflow is the total of the global route. The DRC count is the detailed
+router's own. Cell counts exclude taps, fill and macros.
 
 .. list-table::
    :header-rows: 1
@@ -17,13 +18,17 @@ macros.
      - stage reached
      - WNS core / line / APB (ps)
      - TNS (ps)
+     - hold WNS core / line (ps)
      - overflow
+     - DRC
      - cells
      - area (um2)
      - record
    * - sizing
      - partition
      - synthesis at 6, 7, 8, 10 tributaries
+     -
+     -
      -
      -
      -
@@ -35,7 +40,9 @@ macros.
      - detailed placement
      - 0.0 / 0.0
      - 0
+     -
      - not measured
+     -
      - 58,077
      - 6,842
      - ``placement-trial.rst``
@@ -44,7 +51,9 @@ macros.
      - detailed placement
      - +103.8 / +16.5
      - 0
+     -
      - not measured
+     -
      - 39,188
      - 4,637
      - ``placement-trial.rst``
@@ -56,13 +65,17 @@ macros.
      -
      -
      -
+     -
+     -
      - ``placement-trial.rst``
    * - port-t6-b
      - partition
      - detailed placement
      - +92.3 / +8.8
      - 0
+     -
      - 5,840
+     -
      - 39,235
      - 4,641
      - ``placement-trial.rst``
@@ -71,7 +84,9 @@ macros.
      - detailed placement
      - +90.3 / +9.7
      - 0
+     -
      - 0
+     -
      - 39,190
      - 4,636
      - ``placement-trial.rst``
@@ -83,13 +98,17 @@ macros.
      -
      -
      -
+     -
+     -
      - ``placement-trial.rst``
    * - top-b
      - top
      - detailed placement
      - -401.7 / +59.3 / +1571.8
      - -58,896
+     -
      - 0
+     -
      - 35,416
      - 3,740
      - ``placement-trial.rst``
@@ -101,13 +120,17 @@ macros.
      -
      -
      -
+     -
+     -
      - ``placement-trial.rst``
    * - top-d
      - top
      - detailed placement
      - -4.0 / +66.8 / +1413.5
      - -6.5
+     -
      - 0
+     -
      - 35,393
      - 3,730
      - ``placement-trial.rst``
@@ -119,4 +142,39 @@ macros.
      -
      -
      -
+     -
+     -
      - ``function.rst``
+   * - port-route
+     - partition
+     - GDS, views, sign-off
+     - +12.8 / +5.8
+     - 0
+     - +5.4 / +9.3
+     - 0
+     - 0
+     - 38,615
+     - 4,777
+     - ``partition-route.rst``, ``clock-tree-and-hold.rst``
+   * - signoff-port
+     - partition
+     - whole ``signoff run``
+     - +5.7, all modes and corners
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 38,615
+     - 4,790
+     - ``signoff-partition.rst``
+   * - top-route
+     - top
+     - detailed route (global-route timing)
+     - -33.2 / -28.9 / +1579.7
+     - -2,036.6
+     - -9.6 / +35.1
+     - 0
+     - 0
+     - 30,157
+     - 3,675
+     - ``top-route.rst``
