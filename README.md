@@ -15,7 +15,7 @@ loop filter, the counters and the APB registers.
 The picture is the routed partition (cells and macros; wires are not drawn)
 from run port-route. The design is **not signed off**. The partition is
 routed to GDS and its whole sign-off run passes every check but two slew
-items; the top is routed, but has had no whole sign-off run yet.
+items and its mutant draw; the top is routed, but has had no whole sign-off run yet.
 
 ## Targets and results
 
