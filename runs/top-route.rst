@@ -61,5 +61,16 @@ data 55 ps earlier than the top's pin budget gives it::
 The fix is in the partition's constraints: the line budget less the built
 tree's mean and the strip buffers' mismatch, about 65% less 80 ps.
 
-Not run: the ECO stage, fill, GDS and the top's sign-off were still running
-when this record was written.
+ECO stage on the routed top
+---------------------------
+
+The routed top, extracted, timed at::
+
+    core_clk   setup  -34.3 ps  (15 endpoints, the switch outputs)
+    line<k>_clk setup -28.4 ps  (15 or 16 endpoints each)
+    every hold check met
+
+The ECO stage's ``repair_timing -setup`` found 76 endpoints and printed no
+iteration in the hour that followed, so the run was stopped. Both misses are
+clock and budget faults (above), which resizing cannot mend, and the top's
+fill, GDS and sign-off were not run.
