@@ -1,7 +1,7 @@
 source flow/stage.tcl
 
 read_db $build/5_route.odb
-read_timing_libraries {slow fast}
+read_timing_libraries {slow fast typical}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -25,13 +25,13 @@ foreach net [$block getNets] {
   }
 }
 
-# extracted parasitics, one set for both corners
+# extracted parasitics, one set for every corner
 proc extract {database} {
   global build
   exec env EXTRACT_DB=$database EXTRACT_SPEF=$build/5_eco.spef \
     openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) -log $build/logs/5_eco_extract.log \
     flow/extract.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
+  foreach corner {slow fast typical} {
     read_spef -corner $corner $build/5_eco.spef
   }
 }
@@ -48,7 +48,42 @@ foreach inst [$block getInsts] {
 }
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+
+# slew on the extracted wires
+repair_design -slew_margin 5 -cap_margin 5
+
+# clock pins over the typical slew limit
+# Sign-off holds clock-pin slew to 60 ps at the typical corner. A sink far
+# from its leaf buffer can miss it on the routed wire alone, so the sinks
+# over 55 ps get a buffer of their own beside them.
+set typical [sta::find_scene typical]
+set slow_sinks {}
+sta::worst_slack_cmd max
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  if {[$vertex slew_scenes_string rise $typical max 0 2] > 55.0} {
+    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+dict for {net_name pins} $slow_sinks {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + [ord::dbu_to_microns $pin_x]}]
+    set y [expr {$y + [ord::dbu_to_microns $pin_y]}]
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+    -buffer_name clock_slew -net_name clock_slew_net
+  puts "eco: $count clock pins of $net_name over 55 ps at typical, behind their own buffer"
+}
+
+# The setup repair is capped, because at the top the misses that remain lie
+# on partition pins that it cannot change, and uncapped it ran on for an hour
+# without a pass.
+repair_timing -setup -repair_tns 100 -skip_last_gasp -max_iterations 300
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set_dont_use $hold_cells

@@ -34,12 +34,12 @@ sdc = ["constraints/gmpd_port.sdc"]
 [[timing.port]]
 name = ["line_data", "line_valid", "line_sof"]
 modes = ["func"]
-input_ns = [-0.060, 0.59411]
+input_ns = [-0.060, 0.66411]
 
 [[timing.port]]
 name = ["line_data", "line_valid", "line_sof"]
 modes = ["shift"]
-input_ns = [-0.060, 6.35]
+input_ns = [-0.060, 6.42]
 
 [[timing.port]]
 name = ["line_lock", "line_slip"]
