@@ -709,12 +709,14 @@ worst copy for hold (ports 1 and 2, with the short bus).
      - min (hold)
      - derivation
    * - ``line_data``, ``line_valid``, ``line_sof`` in
-     - 594.1 ps
-     - -80 ps
-     - the top's 744.1 ps less the 150 ps line tree at SS, which the top's
-       budget from its clock pin already spends. The min is the line tree at
-       FF (about 70 ps) and 10 ps of mismatch between the strip's data and
-       clock buffers
+     - 664.1 ps
+     - -60 ps
+     - the top's 744.1 ps less 80 ps, which the top's budget from its clock
+       pin already spends: the built line tree at SS (95 ps in run
+       port-route) less 15 ps of mismatch between the strip's data and clock
+       buffers. The min is the line tree at FF (about 50 ps) and 10 ps of
+       that mismatch. The first routed top missed by 28 ps on an allowance of
+       150 ps for the tree
    * - ``line_lock``, ``line_slip`` out
      - 984.1 ps
      - 0 ps

@@ -83,22 +83,81 @@ if {$level eq "gmpd_top"} {
   set partition_latency [dict get [read $latency_file] core_clk]
   close $latency_file
 }
+set partition_pins {}
 foreach entry $macro_clocks {
   lassign $entry iterm net_name
   set source [clock_source_of [$block findNet $net_name]]
   if {[[$iterm getMTerm] getName] eq "core_clk"} {
-    set target [expr {[dict get $register_means $source] - $partition_latency}]
-    set net [nearest_tap $taps $source $target [$iterm getAvgXY]]
-  } else {
-    # 25 ps for the macros' own buffer
-    set target [expr {[dict get $register_means $source] - 60.0 - 25.0}]
-    set net [nearest_tap $taps $source $target [$iterm getAvgXY] 1]
+    lappend partition_pins $iterm
+    continue
   }
+  # 25 ps for the macros' own buffer
+  set target [expr {[dict get $register_means $source] - 60.0 - 25.0}]
+  set net [nearest_tap $taps $source $target [$iterm getAvgXY] 1]
   $iterm connect $net
-  if {[[$iterm getMTerm] getName] ne "core_clk"} {
-    dict lappend macros_on_tap [list [$net getName] [[$iterm getInst] getName]] $iterm
-  }
+  dict lappend macros_on_tap [list [$net getName] [[$iterm getInst] getName]] $iterm
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName], target $target ps"
+}
+
+# partitions ahead of the tree
+# A partition's registers lie about 300 ps behind its core_clk pin, longer
+# than the top's whole tree, so each pin is fed from the clock port by a
+# buffer of its own, and the top's tree is then delayed at its root until its
+# registers' mean meets the partitions'. The buffers stand midway between the
+# partitions at their pins' x, so that ports 1 and 2 are reached over a few
+# um and ports 0 and 3 over the neighbouring partition. Hung on the root net
+# itself, the four long routes slowed that net to 280 ps.
+if {[llength $partition_pins] > 0} {
+  set port_net [[$block findBTerm core_clk] getNet]
+  set tree_loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend tree_loads [get_pins [iterm_name $iterm]]
+    }
+  }
+  set x 0
+  set y 0
+  foreach iterm $partition_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count [llength $partition_pins]
+  set location [list [expr {[ord::dbu_to_microns [expr {$x / $count}]] - 4.0}] [ord::dbu_to_microns [expr {$y / $count}]]]
+  foreach iterm $partition_pins {
+    $iterm connect $port_net
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [iterm_name $iterm]] \
+      -location $location -buffer_name partition_clock -net_name partition_clock_net
+    puts "cts: [[$iterm getInst] getName]/core_clk behind its own buffer at $location"
+  }
+
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set partition_mean 0.0
+  foreach iterm $partition_pins {
+    set pin_arrival [pin_latency $iterm]
+    puts "cts: [[$iterm getInst] getName]/core_clk at $pin_arrival ps"
+    set partition_mean [expr {$partition_mean + $pin_arrival + $partition_latency}]
+  }
+  set partition_mean [expr {$partition_mean / [llength $partition_pins]}]
+  puts "cts: partition registers' mean $partition_mean ps"
+
+  # Each delay buffer goes between the clock port and the tree's root, beside
+  # the root, and the top's mean is read again after each. The loop stops
+  # within half a buffer's delay of the partitions' mean.
+  set tree_root [sta::sta_to_db_pin [lindex $tree_loads 0]]
+  lassign [[$tree_root getInst] getLocation] root_x root_y
+  for {set count 0} {$count < 12} {incr count} {
+    set top_mean [dict get [register_mean_latency] core_clk]
+    puts "cts: top registers' mean $top_mean ps"
+    if {$top_mean > $partition_mean - 12.0} break
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $tree_loads \
+      -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+      -buffer_name root_delay -net_name root_delay_net
+    estimate_parasitics -placement
+  }
+  puts "cts: $count delay buffers ahead of the tree's root"
 }
 
 # Each macro's clock pins on one tap get a buffer of their own at the pins,
