@@ -474,28 +474,38 @@ Power grid and IR drop
      - vertical straps in VDD and VSS pairs 0.072 µm apart, also over the
        macros
      - 0.12 µm
-     - 5.4 µm
+     - 2.976 µm
    * - top
-     - M6, M7
-     - via stacks only, from each M8 strap down to every M5 strap it crosses
-     -
-     -
+     - M6
+     - horizontal straps, also over the partitions, where they meet the
+       partitions' M5 pins
+     - 0.544 µm
+     - 10.8 µm
+   * - top
+     - M7
+     - vertical straps
+     - 0.544 µm
+     - 10.8 µm
    * - top
      - M8
      - horizontal straps
-     - 0.48 µm
+     - 1.6 µm
      - 10.8 µm
    * - top
      - M9
      - vertical straps, the top's supply pins
-     - 0.48 µm
+     - 1.6 µm
      - 10.8 µm
 
 The M5 straps are the partition's supply pins. The macros bring their supply
 out as M4 stripes across their full width, and the M5 straps join them with V4
 vias. A 6.08 µm FIFO macro has 5.89 µm between the ends of its stripes and
-always catches one whole strap pair (0.312 µm wide at a 5.4 µm pitch). Keeping
-M6 and M7 to stacks leaves them free for the buses that cross the partitions.
+always catches one whole strap pair (0.312 µm wide at a 2.976 µm pitch). The
+top's M6 and M7 straps take about 10% of those layers' tracks, which the
+buses that cross the partitions share. A first top grid joined M8 straight to
+M5 through via stacks alone, and the kit's deck failed its M6 pads, as tall as
+the M8 strap, against the 640 nm M6 width limit (708 markers) and its M7 pads,
+as narrow as the M5 strap, against the V7 enclosure (135 markers).
 
 The static IR-drop limit of 3% for each rail is divided between the levels,
 since their drops add. The sign-off power corner is the typical one at 0.70 V.
@@ -579,10 +589,17 @@ never hangs behind a clock gate. The FIFO macros' write clocks hang on the
 ``line_clk`` port's own net in this way. The skew limit applies to registers,
 and the macros' lead is reported apart. See Hold for its derivation.
 
-At the top a partition's ``core_clk`` pin joins the tap whose latency is
-nearest to the top registers' mean less the partition's own mean register
-latency, which the partition's routed run writes to
-``reports/register_latency.txt``.
+A partition's registers lie about 300 ps behind its ``core_clk`` pin (the
+partition's routed run writes its mean to ``reports/register_latency.txt``),
+which is as long as the top's whole tree. The top therefore feeds each
+partition pin from the clock port through a ``BUFx12`` of its own, placed
+between the partitions at their pins' x, and delays its own tree at the root
+by a chain of ``BUFx12`` until the top registers' mean at SS comes within 12
+ps of the partitions' mean. In run top-route-2 the partition pins were reached
+at 124 ps (ports 1 and 2) and 166 ps (ports 0 and 3) with wires estimated
+from placement, the partitions' registers at 444 ps, and seven delay buffers
+brought the top's mean from 286 to 441 ps. The first routed top had hung the
+four pins on the root buffer's net, whose long routes slowed it to 280 ps.
 
 Line clock. The only line-domain cell of the top is one buffer in the west
 strip between ``line<k>_clk`` and the partition's ``line_clk`` pin, which
