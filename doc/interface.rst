@@ -291,8 +291,9 @@ count is unchanged.
 Register map
 ------------
 
-Registers are 32 bits wide at byte addresses on ``apb_paddr``. Every access
-crosses to the core domain. An access to an unmapped address, a write to a
+Registers are 32 bits wide at byte addresses on ``apb_paddr``. Bits 1 and 0
+of ``apb_paddr`` are not read, so an access reaches the whole register that
+holds the addressed byte. Every access crosses to the core domain. An access to an unmapped address, a write to a
 read-only register and any access while the core is in reset or walking its
 SRAMs completes with ``apb_pslverr`` at 1, writes nothing and reads 0.
 

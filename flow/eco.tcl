@@ -80,6 +80,14 @@ dict for {net_name pins} $slow_sinks {
   puts "eco: $count clock pins of $net_name over 55 ps at typical, behind their own buffer"
 }
 
+# Port budgets count from a register near the clock's mean arrival, which
+# the new buffers move, so the constraints are read again. Read only at the
+# start, they left the top's APB inputs 24 ps short of hold at FF against a
+# register that the step had delayed.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_derates
+
 # The setup repair is capped, because at the top the misses that remain lie
 # on partition pins that it cannot change, and uncapped it ran on for an hour
 # without a pass.

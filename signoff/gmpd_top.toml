@@ -108,6 +108,11 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
 
 [[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at byte addresses, and an access reaches the whole register that holds the addressed byte, as the interface reference's register map states"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1) at the end of every scan segment that leaves a level, added by the flow"
