@@ -88,6 +88,39 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_derates
 
+# APB inputs behind a delay cell each
+# Sign-off times the APB inputs' hold against a register near the clock's
+# mean arrival at FF alone, which can lie 60 ps ahead of the register that
+# this session, with every corner loaded, takes for the reference, so the
+# resizer saw no miss where sign-off read -8.2 ps. The APB inputs have about
+# 1.4 ns of setup slack, so each port buffer's loads get an HB4xp67 (about
+# 35 ps at FF).
+if {$level eq "gmpd_top"} {
+  unset_dont_use $hold_cells
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![regexp {^apb_p(sel|enable|write|addr|wdata)} [$bterm getName]]} continue
+    set port_buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set port_buffer [$iterm getInst]
+      }
+    }
+    if {$port_buffer eq ""} continue
+    set loads {}
+    foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {[llength $loads] == 0} continue
+    lassign [$port_buffer getLocation] x y
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name apb_hold -net_name apb_hold_net
+  }
+  set_dont_use $hold_cells
+}
+
 # The setup repair is capped, because at the top the misses that remain lie
 # on partition pins that it cannot change, and uncapped it ran on for an hour
 # without a pass.

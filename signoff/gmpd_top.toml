@@ -96,8 +96,20 @@ from = ["u_apb_slave.irq_level*"]
 reason = "interrupt level into the APB domain"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "line*_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.line_rst_n"]
+reason = "raw resets into the partitions, each cleared into its domains by the partition's own reset synchronizers, which the partition's sign-off checks under its reset entry"
+
+[[crossing]]
+scheme = "static"
+from = ["u_port*.cfg_rdata", "u_port*.st_trib"]
+to = ["edge_cfg_rdata", "edge_st_trib"]
+reason = "cfg_rdata[31:26] and st_trib[3] are tied low inside the partition at six tributaries, so its timing view has no arc to them and they read as asynchronous; the other bits are timed on core_clk"
+
+[[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "apb_rst_n", "line*_rst_n"]
+from = ["core_rst_n", "apb_rst_n"]
 reason = "raw resets, each cleared into every domain it resets by a reset synchronizer of that domain"
 
 # scan
