@@ -32,3 +32,22 @@ some input can reach but only after several hundred thousand core cycles at
 the largest ``LOOP_KI``. CI runs the coverage check with the bench from this
 freeze on. Mutants after the new checks: 27 of 30 caught over all modules and
 19 of 20 in control logic, the same survivors as before.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 348a200
+     - ``eb_write``: the two write-bound assertions are disabled until the
+       synchronized reset has first been seen (a flag read only by the
+       assertions)
+     - failing test: the top's gate-level runs (``signoff run``, check
+       gatesim, run top-route-2) start from random states, and the
+       assertion fired at 0 ns in every run, before the reset had acted.
+       The synthesized logic is unchanged, since synthesis drops the
+       assertions and the flag with them

@@ -114,10 +114,10 @@ reason = "raw resets, each cleared into every domain it resets by a reset synchr
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_port*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
+reason = "scan flops, chains and lockup latches are added by the flow after synthesis; the partitions' scan inputs, which the stitched chains drive from the top's head segments, reach only scan inputs that scan_en = 0 deselects inside the partition, as its own sign-off proves"
 
 [[allow]]
 what = "unread_input"
