@@ -2,17 +2,17 @@ Partition sign-off
 ==================
 
 ``signoff run signoff/gmpd_port.toml --record`` ran on the routed partition of
-run port-route (commit d1a9b40 for the flow, the sign-off configuration of
-commit 35d8884) in 30 minutes on 6 jobs. The
-verdict was::
+run port-route-2 (flow inputs of commit 24f2321; bench, RTL and sign-off
+configuration of commit 348a200) in 29 minutes on 6 jobs. The verdict was::
 
-    SIGNOFF FAIL gmpd_port (not signed off): 23 passed; failed: mutants;
-    open: clocks, electrical
+    SIGNOFF OPEN gmpd_port (not signed off): 26 passed; open: slack
 
-A first run on the same database, with a configuration that lacked the top's
-SRAM model for the bench and the ``[[allow]]`` entries, could not build the
-bench, and showed that every pending row written before routing had to go.
-The configuration was fixed and the run repeated; these are its figures.
+An earlier whole run on the same database, with the bench and pending list
+of commit f6554e4, failed gatesim (``traffic_events`` lost 22 words on the
+netlists, a race in the bench's credit audit), mutants (25 of 30) and three
+pending rows that nothing failed under any more (slew, clock slew). Those
+were fixed in the bench and the pending list, and the run was repeated. The
+run of port-route (commit d1a9b40) is kept in ``runs/partition-route.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -21,54 +21,43 @@ The configuration was fixed and the run repeated; these are its figures.
      - value
      - limit or target
    * - setup slack, all modes and corners
-     - +5.7 ps
+     - +6.2 ps (``line_data[81]`` to a FIFO macro, SS)
      - at least 0
    * - hold slack, all modes and corners
-     - +5.4 ps
+     - -7.1 ps (``line_data[71]`` to a FIFO macro, FF), 10 endpoints: open
      - at least 0
-   * - clock latency (core, SS)
-     - 297.4 ps
-     - 595 ps insertion (specification)
-   * - clock skew (sign-off's own)
-     - 63.2 ps
-     - 100 ps core, 80 ps line (specification)
+   * - clock latency, core and line, SS
+     - 298.8 ps and 93.0 ps (registers' mean)
+     - 595 ps and 350 ps over both levels
+   * - port skew, core and line, SS
+     - 27.4 ps and 6.6 ps
+     - 47.7 ps and 57.2 ps (the configuration's port bars)
    * - clock-pin slew at TT
-     - 65.0 ps at one pin
-     - 60 ps: open
-   * - data pin slew at SS
-     - 27 pins over, worst 393.5 ps
-     - 320 ps: open
-   * - power, workload
-     - 44.1 mW, of which 32.3 mW is the five macros at their stated figures
-     -
+     - 51.2 ps
+     - 60 ps
+   * - data slew, worst at SS
+     - 301.7 ps
+     - 320 ps
    * - static IR drop
-     - 0.76% (5.3 mV)
+     - 0.76% (5.3 mV) on VDD
      - 1% (the partition's share)
-   * - utilization
-     - 53.7% of the core, taps and macros included
-     - 52%
-   * - wire length
-     - 236,235 µm
+   * - power, workload at TT
+     - 43.9 mW
      -
-   * - mutants, all / control
-     - 22 of 30 (73.3%) / 16 of 20 (80%)
-     - at least 85% over all modules: open; the control draw passed
+   * - utilization
+     - 53.9% (39,152 placed cells)
+     - 52%
+   * - DRC, LVS, routing
+     - no marker beyond a stock block's, LVS by tracing, no open or short
+     - clean
+   * - coverage
+     - 100% of lines, 99.64% of branches
+     - 90%
+   * - mutants
+     - 27 of 30 (90%), 17 of 20 in control (85%)
+     - 85% and 70%
 
-Passed in full: structure, equivalence, RTL match, crossings, gate-level
-simulation on the synthesized and the final netlist, bench and coverage,
-placement, macros, grid, routing, DRC (on 36 of 119 windows; 17,135 markers in
-12 rules that stock blocks break too are not judged), LVS by tracing (no ASAP7
-LVS deck; the fakeregfile macros are black boxes), parasitics, corners, slack,
-constraints, exceptions and SDC. Antennas are not judged, since the kit has no
-antenna rules.
-
-The slew misses come from the ECO stage, which repairs setup and hold on the
-extracted wires but not slew. The IR figure is fed over the partition's 53 M5
-pin shapes of each rail, as sign-off does for a block. The mutants' survivors
-are listed in ``build/signoff/gmpd_port/mutants/mutants.csv`` of the run and in
-``signoff/pending``.
-
-The scan shift simulation of the routed partition netlist
-(``make sims-scan-port PORT_NETLIST=build/gmpd_port/6_final.v``) flushed all
-nine chains (525 or 526 flops on chains 0 to 7, 81 on chain 8) in 782 cycles at
-10 ns and printed ``SCAN PASS``.
+Every bench run passed on the RTL, and on the synthesized and final netlists
+from three random starts and from all ones. The hold miss is described with
+its cause in ``runs/partition-route-2.rst`` and stands in ``signoff/pending``.
+The record of this run is in ``runs/signoff.csv``.
