@@ -18,15 +18,17 @@ FLAT_INPUTS = PORT_NETLIST=$(FINAL_PORT_NETLIST) TOP_NETLIST=$(FINAL_TOP_NETLIST
 .PHONY: flat-timing clock-tree level-area hold-buffers scripts-fault
 
 # One session for each mode and corner. A session passes only with its
-# verdict line, so a crash or an error before the verdict is a miss.
+# verdict line, so a crash or an error before the verdict is a miss. The
+# sign-off runs name their parasitics SS.spef and FF.spef.
 define flat_sessions
 	@mkdir -p $(CHECK_REPORTS)
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    report=$(CHECK_REPORTS)/$(1)_$${mode}_$${corner}.txt; \
+	    rc=$$( [ $$corner = slow ] && echo SS || echo FF ); \
 	    SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$$corner $(FLAT_INPUTS) \
-	      TOP_SPEF=$(FINAL_TOP_PARASITICS)/$$corner.spef PORT_SPEF=$(FINAL_PORT_PARASITICS)/$$corner.spef \
+	      TOP_SPEF=$(FINAL_TOP_PARASITICS)/$$rc.spef PORT_SPEF=$(FINAL_PORT_PARASITICS)/$$rc.spef \
 	      $(STA_REPORT) scripts/$(1).tcl > $$report 2>&1 || status=1; \
 	    grep -E '^(NOTE|MISS|ERROR|FIGURE|VERDICT)' $$report; \
 	    grep -q '^VERDICT $(1) .* PASS' $$report || status=1; \
@@ -63,12 +65,12 @@ FAULT_DIR := $(CHECK_REPORTS)/fault
 scripts-fault:
 	@mkdir -p $(FAULT_DIR)
 	if SIGNOFF_MODE=func SIGNOFF_CORNER=slow PORT_NETLIST=$(FINAL_PORT_NETLIST) TOP_NETLIST=$(FINAL_TOP_NETLIST) FLAT_UNROUTED=0 \
-	  TOP_SPEF=$(FAULT_DIR)/missing.spef PORT_SPEF=$(FINAL_PORT_PARASITICS)/slow.spef \
+	  TOP_SPEF=$(FAULT_DIR)/missing.spef PORT_SPEF=$(FINAL_PORT_PARASITICS)/SS.spef \
 	  $(STA_REPORT) scripts/flat_timing.tcl > $(FAULT_DIR)/flat_timing.txt 2>&1; then \
 	  echo "flat_timing.tcl passed without the top's SPEF"; exit 1; fi
 	grep '^ERROR input: TOP_SPEF' $(FAULT_DIR)/flat_timing.txt
 	if SIGNOFF_MODE=func SIGNOFF_CORNER=slow $(FLAT_INPUTS) \
-	  TOP_SPEF=$(FINAL_TOP_PARASITICS)/slow.spef PORT_SPEF=$(FINAL_PORT_PARASITICS)/slow.spef CLOCK_LIMITS='core_clk {1 1}' \
+	  TOP_SPEF=$(FINAL_TOP_PARASITICS)/SS.spef PORT_SPEF=$(FINAL_PORT_PARASITICS)/SS.spef CLOCK_LIMITS='core_clk {1 1}' \
 	  $(STA_REPORT) scripts/clock_tree.tcl > $(FAULT_DIR)/clock_tree.txt 2>&1; then \
 	  echo "clock_tree.tcl passed a 1 ps target"; exit 1; fi
 	grep '^MISS core_clk insertion' $(FAULT_DIR)/clock_tree.txt

@@ -178,3 +178,58 @@ router's own. Cell counts exclude taps, fill and macros.
      - 30,157
      - 3,675
      - ``top-route.rst``
+   * - port-route-2
+     - partition
+     - GDS, views (after the ECO stage, extracted)
+     - +28.3 / +6.0
+     - 0
+     - +5.7 / -7.4
+     - 0
+     - 0
+     - 38,866
+     - 4,798
+     - ``partition-route-2.rst``
+   * - signoff-port-2
+     - partition
+     - whole ``signoff run``, OPEN
+     - +6.2, all modes and corners
+     - 0
+     - -7.1 (10 endpoints)
+     - 0
+     - 0
+     - 39,152
+     - 4,811
+     - ``signoff-partition.rst``
+   * - top-trial
+     - top, earlier partition views
+     - global route
+     - 0.0 / -28.9 / +1682.3
+     - -634
+     - +8.1 / +35.2
+     - 0
+     -
+     - 29,974
+     -
+     - ``top-route-3.rst``
+   * - top-route-2
+     - top
+     - GDS, whole ``signoff run`` (FAIL, 20 pass)
+     - -121.5 (scan route in func)
+     - -507.4
+     - -8.2 (APB)
+     - 0
+     - 0
+     - 30,128
+     - 3,661
+     - ``top-route-3.rst``
+   * - top-route-3
+     - top
+     - GDS, whole ``signoff run`` (FAIL, 25 pass)
+     - -25.2 (scan input in func)
+     - -40.7
+     - -2.1 (APB reset synchronizer)
+     - 0
+     - 0
+     - 30,176
+     - 3,666
+     - ``top-route-3.rst``

@@ -102,3 +102,41 @@ The static drop of 2.16% lies over port 2, fed only through the top's M6
 straps (0.544 µm at a 10.8 µm pitch) onto the partition's M5 pins. A 5.4 µm
 pitch would double those joins; it was not tried in this session, so the miss
 stands in ``signoff/pending``.
+
+Run top-route-3 and its sign-off run
+------------------------------------
+
+Top-route-3 rebuilt the top from its floorplan on the partition views of
+port-route-2, with the flow and sign-off configuration of commit 348a200. The
+tree stage gave the same figures as top-route-2 (seven delay buffers, core
+setup +0.8 ps and hold +10.0 ps at the tree). After the ECO stage the flow
+read core setup +23.7 ps and hold +6.3 ps, line setup +24.0 ps and hold
++21.8 ps, and APB hold -2.1 ps (one endpoint). The stages took 4.5 minutes
+(global placement), 5.1 (tree), 8.7 (global route), 17.8 (detailed route),
+16.3 (ECO) and 2.6 (final) on 8 threads.
+
+``signoff run signoff/gmpd_top.toml --record`` took 23 minutes on 12 jobs::
+
+    SIGNOFF FAIL gmpd_top (not signed off): 25 passed; failed: slack, electrical; open: ir, levels
+
+The fixes of the previous run held: gatesim, structure, crossings, equiv,
+rtl, macros and DRC pass. These remain, each in ``signoff/pending``:
+
+- setup/func/SS -25.2 ps, ``scan_in[0]`` to ``edge_cfg_rdata[103]/SI`` (2
+  endpoints). The top's scan inputs keep their 60% budget in func, and the
+  flow, which leaves ``scan_en`` free, gives scan inputs no setup repair.
+  They need the 5 ns bound in func that the other scan routes have.
+- hold/FF -2.1 ps between the two stages of the APB reset synchronizer,
+  which the ECO stage's hold repair read and left.
+- electrical: 7 pins at up to 709 ps of slew and 29.3 fF on
+  ``apb_hold10150/Y``. The ECO stage inserts the APB inputs' delay cells
+  after its slew repair, and one HB4xp67 drives every load of its port. The
+  cells belong ahead of ``repair_design``.
+- ir: 2.14% (15.0 mV) on VDD over port 2, against 2%.
+- levels: the partition's run is open.
+
+Other figures of the run: 30,176 placed cells (167,042 over both levels),
+power 193.9 mW on the workload at TT with the partitions counted from their
+own run, clock-pin slew 49.2 ps at TT, core port skew 20.0 ps at SS, no
+router violation, DRC and LVS pass. No further top run was made in this
+session.
