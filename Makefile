@@ -92,7 +92,7 @@ $(BUILD)/$(1)/route.sha: FORCE
 	$$(call checksum,flow/route.tcl flow/platform.tcl flow/stage.tcl)
 
 $(BUILD)/$(1)/eco.sha: FORCE
-	$$(call checksum,flow/eco.tcl flow/extract.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
+	$$(call checksum,flow/eco.tcl flow/hold_delays.tcl flow/extract.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/cts.sha
 	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) $(OPENROAD) $$(@D)/logs/5_cts.log flow/cts.tcl)
@@ -133,26 +133,44 @@ include flow/sims.mk flow/handoff.mk flow/signoff.mk
 # Whole sign-off: both levels to GDS, the command on the partition and then on
 # the top, the project's own checks and simulations, then the figures. Every
 # step runs even after another has failed, and the target fails if any did.
+# The top is built while the command runs on the partition, and the
+# simulations, which read only the netlists, run beside the command on the
+# top. A level's command run records its exit status and lets the top's run
+# go on, since the top's 'levels' item reads the partition's report either way.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
-OWN_CHECKS := flat-timing clock-tree level-area hold-buffers scripts-fault sims sims-fault
+LAYOUT_CHECKS := sims sims-fault
+OWN_CHECKS := flat-timing clock-tree level-area hold-buffers scripts-fault
 
-.PHONY: signoff signoff-port signoff-top own-checks figures
+.PHONY: signoff signoff-port signoff-top own-checks own-checks-layout figures
 
 signoff:
-	$(MAKE) -k signoff-port signoff-top own-checks; status=$$?; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	rm -f $(SIGNOFF_LOGS)/*.status
+	$(MAKE) -k -j4 signoff-port signoff-top own-checks-layout own-checks; status=$$?; \
+	  for level in gmpd_port gmpd_top; do \
+	    code=$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null || echo missing); \
+	    echo "signoff run $$level: exit $$code"; [ "$$code" = 0 ] || status=1; \
+	  done; \
 	  $(MAKE) figures; exit $$status
 
 signoff-port: $(PORT)/6_final.gds $(ABSTRACT)
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/gmpd_port.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/gmpd_port 2>&1 | tee $(SIGNOFF_LOGS)/gmpd_port.log
+	signoff run signoff/gmpd_port.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/gmpd_port 2>&1 | tee $(SIGNOFF_LOGS)/gmpd_port.log; \
+	  echo $$? > $(SIGNOFF_LOGS)/gmpd_port.status
 
 signoff-top: $(TOP)/6_final.gds signoff-port
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/gmpd_top.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/gmpd_top 2>&1 | tee $(SIGNOFF_LOGS)/gmpd_top.log
+	signoff run signoff/gmpd_top.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/gmpd_top 2>&1 | tee $(SIGNOFF_LOGS)/gmpd_top.log; \
+	  echo $$? > $(SIGNOFF_LOGS)/gmpd_top.status
+
+own-checks-layout: $(PORT)/6_final.v $(TOP)/6_final.v
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) -k -j3 $(LAYOUT_CHECKS) PORT_NETLIST=$(PORT)/6_final.v TOP_NETLIST=$(TOP)/6_final.v \
+	  2>&1 | tee $(SIGNOFF_LOGS)/own_checks_layout.log
 
 own-checks: signoff-top
-	$(MAKE) -k $(OWN_CHECKS) PORT_NETLIST=$(PORT)/6_final.v TOP_NETLIST=$(TOP)/6_final.v \
+	$(MAKE) -k -j2 $(OWN_CHECKS) PORT_NETLIST=$(PORT)/6_final.v TOP_NETLIST=$(TOP)/6_final.v \
 	  2>&1 | tee $(SIGNOFF_LOGS)/own_checks.log
 
 figures:

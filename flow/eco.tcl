@@ -41,135 +41,163 @@ source flow/stage_report.tcl
 stage_report 5_eco_before
 
 # The routed design's last setup and hold misses are repaired in place. Only
-# new and resized cells move, and only their nets are routed again.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+# new and resized cells move, and only their nets are routed again. A second
+# round, on the first round's extracted wires, takes the hold misses that the
+# first round's routing left: on the top's run top-route-3 the one round
+# read +9.0 ps of APB hold before it and -2.1 ps after its own routing.
+source flow/hold_delays.tcl
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-global_route -start_incremental
-
-# slew on the extracted wires
-repair_design -slew_margin 5 -cap_margin 5
-
-# clock pins over the typical slew limit
-# Sign-off holds clock-pin slew to 60 ps at the typical corner. A sink far
-# from its leaf buffer can miss it on the routed wire alone, so the sinks
-# over 55 ps get a buffer of their own beside them.
 set typical [sta::find_scene typical]
-set slow_sinks {}
-sta::worst_slack_cmd max
-foreach pin [sta::all_registers -clock_pins] {
-  set vertex [lindex [$pin vertices] 0]
-  if {[$vertex slew_scenes_string rise $typical max 0 2] > 55.0} {
-    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-dict for {net_name pins} $slow_sinks {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-    set x [expr {$x + [ord::dbu_to_microns $pin_x]}]
-    set y [expr {$y + [ord::dbu_to_microns $pin_y]}]
-  }
-  set count [llength $pins]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
-    -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-    -buffer_name clock_slew -net_name clock_slew_net
-  puts "eco: $count clock pins of $net_name over 55 ps at typical, behind their own buffer"
+
+# hold misses at any corner
+proc hold_misses {} {
+  return [llength [find_timing_paths -path_delay min -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1]]
 }
 
-# Port budgets count from a register near the clock's mean arrival, which
-# the new buffers move, so the constraints are read again. Read only at the
-# start, they left the top's APB inputs 24 ps short of hold at FF against a
-# register that the step had delayed.
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-set_derates
+for {set round 1} {$round <= 2} {incr round} {
+  if {$round == 2} {
+    set misses [hold_misses]
+    puts "eco: $misses hold endpoints missed after round 1"
+    if {$misses == 0} break
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
 
-# APB inputs behind a delay cell each
-# Sign-off times the APB inputs' hold against a register near the clock's
-# mean arrival at FF alone, which can lie 60 ps ahead of the register that
-# this session, with every corner loaded, takes for the reference, so the
-# resizer saw no miss where sign-off read -8.2 ps. The APB inputs have about
-# 1.4 ns of setup slack, so each port buffer's loads get an HB4xp67 (about
-# 35 ps at FF).
-if {$level eq "gmpd_top"} {
+  # APB inputs behind a delay cell each
+  # Sign-off times the APB inputs' hold against a register near the clock's
+  # mean arrival at FF alone, which can lie 60 ps ahead of the register that
+  # this session, with every corner loaded, takes for the reference, so the
+  # resizer saw no miss where sign-off read -8.2 ps. The APB inputs have
+  # about 1.4 ns of setup slack, so each port buffer's loads get an HB4xp67
+  # (about 35 ps at FF). This comes ahead of the slew repair, which must see
+  # the new cells' loads: placed after it, one drove 29.3 fF at 709 ps of
+  # slew (run top-route-3).
+  if {$level eq "gmpd_top" && $round == 1} {
+    unset_dont_use $hold_cells
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne "INPUT" || ![regexp {^apb_p(sel|enable|write|addr|wdata)} [$bterm getName]]} continue
+      set port_buffer ""
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set port_buffer [$iterm getInst]
+        }
+      }
+      if {$port_buffer eq ""} continue
+      set loads {}
+      foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [get_pins [iterm_name $iterm]]
+        }
+      }
+      if {[llength $loads] == 0} continue
+      lassign [$port_buffer getLocation] x y
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name apb_hold -net_name apb_hold_net
+    }
+    set_dont_use $hold_cells
+  }
+
+  # slew on the extracted wires
+  repair_design -slew_margin 5 -cap_margin 5
+
+  # clock pins over the typical slew limit
+  # Sign-off holds clock-pin slew to 60 ps at the typical corner. A sink far
+  # from its leaf buffer can miss it on the routed wire alone, so the sinks
+  # over 55 ps get a buffer of their own beside them.
+  set slow_sinks {}
+  sta::worst_slack_cmd max
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    if {[$vertex slew_scenes_string rise $typical max 0 2] > 55.0} {
+      dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  dict for {net_name pins} $slow_sinks {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + [ord::dbu_to_microns $pin_x]}]
+      set y [expr {$y + [ord::dbu_to_microns $pin_y]}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+      -buffer_name clock_slew -net_name clock_slew_net
+    puts "eco: $count clock pins of $net_name over 55 ps at typical, behind their own buffer"
+  }
+
+  # Port budgets count from a register near the clock's mean arrival, which
+  # the new buffers move, so the constraints are read again. Read only at the
+  # start, they left the top's APB inputs 24 ps short of hold at FF against a
+  # register that the step had delayed.
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set_derates
+
+  # The setup repair is capped, because at the top the misses that remain lie
+  # on partition pins that it cannot change, and uncapped it ran on for an
+  # hour without a pass. The second round repairs hold alone.
+  if {$round == 1} {
+    repair_timing -setup -repair_tns 100 -skip_last_gasp -max_iterations 300
+  }
+  # Hold is repaired to 10 ps, as new wires and the block's context at the
+  # top cost a few ps after the repair.
   unset_dont_use $hold_cells
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || ![regexp {^apb_p(sel|enable|write|addr|wdata)} [$bterm getName]]} continue
-    set port_buffer ""
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set port_buffer [$iterm getInst]
-      }
-    }
-    if {$port_buffer eq ""} continue
-    set loads {}
-    foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-    if {[llength $loads] == 0} continue
-    lassign [$port_buffer getLocation] x y
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $loads \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name apb_hold -net_name apb_hold_net
-  }
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+  # endpoints that the repair left, each with its own delay cells where its
+  # setup slack pays for them (flow/hold_delays.tcl)
+  set delay_cells [pin_delays [hold_miss_pins 5.0] 3 extracted 5.0]
+  puts "eco: round $round, $delay_cells delay cells at endpoints"
   set_dont_use $hold_cells
-}
 
-# The setup repair is capped, because at the top the misses that remain lie
-# on partition pins that it cannot change, and uncapped it ran on for an hour
-# without a pass.
-repair_timing -setup -repair_tns 100 -skip_last_gasp -max_iterations 300
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-set_dont_use $hold_cells
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-puts "eco: [llength $changed] new or resized cells"
-if {[llength $changed] > 0} {
-  detailed_placement
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
+  puts "eco: round $round, [llength $changed] new or resized cells"
+  if {[llength $changed] > 0} {
+    detailed_placement
   }
-}
-if {[llength $changed] > 0} {
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  if {[llength $changed] > 0} {
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
     }
   }
-}
-global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
-if {[llength $changed] > 0} {
-  detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
-if {![design_is_routed]} {
-  puts "ERROR: nets left unrouted"
-  exit 1
-}
-global_connect
-write_stage 5_eco
+  global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion_$round.rpt
+  if {[llength $changed] > 0} {
+    detailed_route -output_drc $build/reports/5_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  }
+  if {![design_is_routed]} {
+    puts "ERROR: nets left unrouted"
+    exit 1
+  }
+  global_connect
+  write_stage 5_eco
 
-extract $build/5_eco.odb
-stage_report 5_eco
+  extract $build/5_eco.odb
+  stage_report 5_eco
+}
 
 # mean register latency, which the top's tree allows for
 source flow/clock_balance.tcl

@@ -4,23 +4,37 @@
 # with a hold miss at FF gets its own delay cell, placed at the pin, as long
 # as its setup slack at SS can pay for the cell.
 
-# HB4xp67 adds about 35 ps at FF and up to 130 ps at SS, HB1xp67 about 15 ps
-# and 45 ps, BUFx2 about 10 ps and 25 ps
-set hold_delay_cells {HB4xp67_ASAP7_75t_R 170.0 HB1xp67_ASAP7_75t_R 70.0 BUFx2_ASAP7_75t_R 35.0}
+# Such endpoints lie in a narrow window between hold at FF and setup at SS,
+# so the cells are the LVT ones, whose slow delay is the smaller multiple of
+# their fast delay. From the kit's Liberty, at 5 ps input slew and 1.44 fF,
+# HB4xp67 in LVT takes 29 to 34 ps at FF and 50 to 68 ps at SS (the slower
+# edge at SS over the faster at FF: 2.39, against 2.73 in RVT), HB2xp67 15 to
+# 17 and 27 to 33 ps, BUFx2 11 and 19 to 21 ps (1.92, against 2.16). The
+# RVT chain that the partition's line inputs had taken to the FIFO macros
+# used the whole of the setup slack at SS and still missed hold at FF by
+# 7.1 ps (run port-route-2). Each margin is the setup slack that the cell's
+# delay at SS, with slew, wire and the 5% late derate, can take.
+set hold_delay_cells {HB4xp67_ASAP7_75t_L 120.0 HB2xp67_ASAP7_75t_L 60.0 BUFx2_ASAP7_75t_L 35.0}
 
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-proc pin_delays {iterms rounds {parasitics placement}} {
+# parasitics: placement or global_routing, estimated before each round, or
+# extracted, where the session's SPEF stands for unchanged nets and the
+# timer estimates the new ones. target: the hold slack at FF, in ps, that an
+# endpoint is given cells up to.
+proc pin_delays {iterms rounds {parasitics placement} {target 2.0}} {
   global hold_delay_cells
   set inserted 0
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -$parasitics
+    if {$parasitics ne "extracted"} {
+      estimate_parasitics -$parasitics
+    }
     set edits {}
     foreach iterm $iterms {
       set pin [get_pins [iterm_name $iterm]]
-      if {[get_property $pin slack_min] >= 2.0} continue
+      if {[get_property $pin slack_min] >= $target} continue
       set setup [get_property $pin slack_max]
       foreach {cell margin} $hold_delay_cells {
         if {$setup > $margin} {
@@ -39,7 +53,9 @@ proc pin_delays {iterms rounds {parasitics placement}} {
       incr inserted
     }
   }
-  estimate_parasitics -$parasitics
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   return $inserted
 }
 
@@ -58,10 +74,10 @@ proc fifo_write_pins {} {
   return $pins
 }
 
-# endpoints that still miss hold at FF
-proc hold_miss_pins {} {
+# endpoints whose hold slack at FF is below slack_max (ps)
+proc hold_miss_pins {{slack_max 0}} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 \
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $slack_max \
       -group_path_count 100000 -endpoint_path_count 1] {
     set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
     if {$iterm ne "NULL" && $iterm ne ""} {

@@ -32,8 +32,11 @@ if {$level eq "gmpd_port"} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
-  add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.0
+  # M6 and M7 at half the M8 and M9 pitch: at 10.8 um the partitions' M5
+  # pins, which only the M6 straps feed, read 2.14% of static drop on VDD at
+  # u_port2 against the top's 2% (run top-route-3).
+  add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.4 -pitch 5.4 -offset 2.0
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 5.4 -offset 2.0
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
   add_pdn_connect -grid core -layers {M1 M2}
