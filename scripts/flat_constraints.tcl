@@ -57,9 +57,60 @@ if {$unrouted} {
 if {!$unrouted} {
   set ::clock_tree_built 1
 }
+
+# A line clock has no register at the top, so the top-level run counts the
+# line ports' budgets from the clock's pin. Flat, the partitions' registers
+# would take part and move the reference by their line tree, so each
+# definition of at_mean_arrival that the top's SDC sources is wrapped to give
+# a line clock its pin, as at the top.
+set ::flat_arrival_wrapper {
+  if {[string match {line[0-9]_clk} $clock]} {
+    return [list -clock $clock]
+  }
+  return [::flat_measured_arrival $clock]
+}
+proc ::flat_wrap_arrival {args} {
+  if {[info procs ::at_mean_arrival] eq "" || [info body ::at_mean_arrival] eq $::flat_arrival_wrapper} {
+    return
+  }
+  catch {rename ::flat_measured_arrival ""}
+  rename ::at_mean_arrival ::flat_measured_arrival
+  proc ::at_mean_arrival {clock} $::flat_arrival_wrapper
+}
+trace add execution source leave ::flat_wrap_arrival
 if {[catch {read_sdc $top_sdc} message]} {
   puts "ERROR constraints: $top_sdc: $message"
   exit 1
+}
+trace remove execution source leave ::flat_wrap_arrival
+if {[info procs ::at_mean_arrival] eq "" || [info body ::at_mean_arrival] ne $::flat_arrival_wrapper} {
+  puts "ERROR constraints: $top_sdc did not take the line clocks' budgets from their pins"
+  exit 1
+}
+
+# The top's SDC bounds scan routes at the partitions' scan pins by -from and
+# -to, which name a start or end point only while the partition is an
+# abstract. Flat, these pins lie inside paths, so the same bounds are given
+# through them.
+if {$mode eq "func"} {
+  set_max_delay -ignore_clock_latency 5000 -through [get_pins {u_port*/scan_in*}]
+  set_max_delay -ignore_clock_latency 5000 -through [get_pins {u_port*/scan_out*}]
+}
+
+# OpenSTA passes no rising edge through a clock gate whose SE or enable is
+# held at 1, and in shift the top's SDC holds scan_en at 1, which leaves the
+# registers behind the partitions' clock gates untimed. Flat, the case
+# analysis is moved from the port to the scan flops' SE pins, so the gates
+# pass the clock as they do in shift.
+if {$mode eq "shift"} {
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  if {![llength $scan_flops]} {
+    puts "ERROR constraints: no scan flop found for shift"
+    exit 1
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
+  puts "shift: scan_en held at 1 on the SE pins of [llength $scan_flops] scan flops, not at the port"
 }
 
 # At the top level the partitions are abstracts, so there the mean arrival
