@@ -146,14 +146,12 @@ for {set round 1} {$round <= 2} {incr round} {
   if {$round == 1} {
     repair_timing -setup -repair_tns 100 -skip_last_gasp -max_iterations 300
   }
-  # Hold is repaired to 10 ps, as new wires and the block's context at the
-  # top cost a few ps after the repair.
+  # In a trial of this stage on port-route-2, a hold margin of 10 ps and
+  # delay cells at the leftover endpoints broke line setup by up to 47 ps,
+  # and the endpoint cells were legalized far from their pins among the
+  # locked cells, so the margin stays at 5 ps.
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-  # endpoints that the repair left, each with its own delay cells where its
-  # setup slack pays for them (flow/hold_delays.tcl)
-  set delay_cells [pin_delays [hold_miss_pins 5.0] 3 extracted 5.0]
-  puts "eco: round $round, $delay_cells delay cells at endpoints"
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
   set_dont_use $hold_cells
 
   set changed {}

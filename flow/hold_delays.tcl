@@ -20,21 +20,15 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# parasitics: placement or global_routing, estimated before each round, or
-# extracted, where the session's SPEF stands for unchanged nets and the
-# timer estimates the new ones. target: the hold slack at FF, in ps, that an
-# endpoint is given cells up to.
-proc pin_delays {iterms rounds {parasitics placement} {target 2.0}} {
+proc pin_delays {iterms rounds {parasitics placement}} {
   global hold_delay_cells
   set inserted 0
   for {set round 0} {$round < $rounds} {incr round} {
-    if {$parasitics ne "extracted"} {
-      estimate_parasitics -$parasitics
-    }
+    estimate_parasitics -$parasitics
     set edits {}
     foreach iterm $iterms {
       set pin [get_pins [iterm_name $iterm]]
-      if {[get_property $pin slack_min] >= $target} continue
+      if {[get_property $pin slack_min] >= 2.0} continue
       set setup [get_property $pin slack_max]
       foreach {cell margin} $hold_delay_cells {
         if {$setup > $margin} {
@@ -53,9 +47,7 @@ proc pin_delays {iterms rounds {parasitics placement} {target 2.0}} {
       incr inserted
     }
   }
-  if {$parasitics ne "extracted"} {
-    estimate_parasitics -$parasitics
-  }
+  estimate_parasitics -$parasitics
   return $inserted
 }
 
@@ -74,10 +66,10 @@ proc fifo_write_pins {} {
   return $pins
 }
 
-# endpoints whose hold slack at FF is below slack_max (ps)
-proc hold_miss_pins {{slack_max 0}} {
+# endpoints that still miss hold at FF
+proc hold_miss_pins {} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $slack_max \
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 \
       -group_path_count 100000 -endpoint_path_count 1] {
     set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
     if {$iterm ne "NULL" && $iterm ne ""} {
