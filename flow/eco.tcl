@@ -108,10 +108,16 @@ for {set round 1} {$round <= 2} {incr round} {
   # clock pins over the typical slew limit
   # Sign-off holds clock-pin slew to 60 ps at the typical corner. A sink far
   # from its leaf buffer can miss it on the routed wire alone, so the sinks
-  # over 55 ps get a buffer of their own beside them.
+  # over 55 ps get a buffer of their own beside them, in the first round
+  # only: a second round had put another buffer ahead of two partitions'
+  # clock pins.
   set slow_sinks {}
-  sta::worst_slack_cmd max
-  foreach pin [sta::all_registers -clock_pins] {
+  set clock_pins {}
+  if {$round == 1} {
+    sta::worst_slack_cmd max
+    set clock_pins [sta::all_registers -clock_pins]
+  }
+  foreach pin $clock_pins {
     set vertex [lindex [$pin vertices] 0]
     if {[$vertex slew_scenes_string rise $typical max 0 2] > 55.0} {
       dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
