@@ -52,13 +52,18 @@ sims-reset-x: $(RESET_X)/gmpd_reset_x_tb.vvp
 	$(call timed,$(SIM_BUILD),$(VVP) $< | tee $(RESET_X)/run.log)
 	grep -qx 'RESET_X PASS' $(RESET_X)/run.log
 
-# The fault run holds apb_rst_n high from the start, so the APB side keeps
-# its unknown state and must be named.
+# Each fault run leaves one reset high from time zero, and the run must stop on
+# an unknown output of that reset's own domain.
+RESET_X_FAULTS := apb:apb_ core:sw line0:line0_ line1:line1_ line2:line2_ line3:line3_
+
 sims-reset-x-fault: $(RESET_X)/gmpd_reset_x_tb.vvp
 	@mkdir -p $(SIM_FAULT)
-	if $(VVP) $< +skip_reset=apb > $(SIM_FAULT)/reset_x.log 2>&1; then \
-	  cat $(SIM_FAULT)/reset_x.log; echo "reset simulation passed with apb_rst_n never asserted"; exit 1; fi
-	grep '^RESET_X FAIL: apb_' $(SIM_FAULT)/reset_x.log
+	for fault in $(RESET_X_FAULTS); do \
+	  reset=$${fault%%:*}; log=$(SIM_FAULT)/reset_x_$$reset.log; \
+	  if $(VVP) $< +skip_reset=$$reset > $$log 2>&1; then \
+	    cat $$log; echo "reset simulation passed with $${reset}_rst_n never asserted"; exit 1; fi; \
+	  grep "^RESET_X FAIL: $${fault#*:}" $$log || { cat $$log; echo "reset simulation without $${reset}_rst_n did not name an output of its domain"; exit 1; }; \
+	done
 
 # scan shift, both levels linked
 $(SCAN_TOP)/expect.txt: scripts/scan_expect.py $(PORT_CHAINS) $(PORT_NETLIST) $(TOP_CHAINS) $(TOP_NETLIST) FORCE
