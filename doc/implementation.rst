@@ -480,12 +480,12 @@ Power grid and IR drop
      - horizontal straps, also over the partitions, where they meet the
        partitions' M5 pins
      - 0.544 µm
-     - 10.8 µm
+     - 5.4 µm
    * - top
      - M7
      - vertical straps
      - 0.544 µm
-     - 10.8 µm
+     - 5.4 µm
    * - top
      - M8
      - horizontal straps
@@ -501,8 +501,11 @@ The M5 straps are the partition's supply pins. The macros bring their supply
 out as M4 stripes across their full width, and the M5 straps join them with V4
 vias. A 6.08 µm FIFO macro has 5.89 µm between the ends of its stripes and
 always catches one whole strap pair (0.312 µm wide at a 2.976 µm pitch). The
-top's M6 and M7 straps take about 10% of those layers' tracks, which the
-buses that cross the partitions share. A first top grid joined M8 straight to
+top's M6 and M7 straps take about 20% of those layers' tracks, which the
+buses that cross the partitions share. At a 10.8 µm pitch the partitions' M5
+pins, which only the M6 straps feed, read 2.14% of static drop on VDD at
+``u_port2`` in the top's run top-route-3, over the top's 2% share, so the M6
+and M7 pitch is half that of M8 and M9. A first top grid joined M8 straight to
 M5 through via stacks alone, and the kit's deck failed its M6 pads, as tall as
 the M8 strap, against the 640 nm M6 width limit (708 markers) and its M7 pads,
 as narrow as the M5 strap, against the V7 enclosure (135 markers).
@@ -696,14 +699,43 @@ picosecond it adds at SS, but the delay cells that cover its added hold at FF
 cost about 1.22 ps at SS, so the window shrinks by about a quarter of any delay
 added to the tree.
 
-Each line bit takes the strip's port buffer, the partition's input buffer, two
-``HB4xp67_ASAP7_75t_R`` and one ``HB1xp67_ASAP7_75t_R``. At FF that is
+The plan below gave each line bit the strip's port buffer, the partition's
+input buffer, two ``HB4xp67_ASAP7_75t_R`` and one ``HB1xp67_ASAP7_75t_R``. At FF that is
 20 + 22 + 2 x 51.5 + 23 = 168 ps, 159.6 ps with the early derate, 17.8 ps over
 the need. At SS it is 40 + 40 + 2 x 106 + 44 + 3 = 339 ps, 356.0 ps with the
 late derate, 97.8 ps inside the limit (estimate, kit Liberty at 20 ps slew and
 2 fF). The hold cells ``HB1xp67`` to ``HB4xp67`` are taken off the flow's
 don't-use list for these delay cells and for hold repair. Synthesis never uses
 them.
+
+On the routed partition of run port-route-2 the window proved narrower. The
+line input may arrive 60 ps ahead of the partition's reference register at FF,
+the FIFO macros' clock is hung ahead of the register tree, and the routed
+chain of RVT cells took the whole setup slack at SS (+6.2 ps) while still
+7.1 ps short of hold at FF. What counts in such a window is the ratio of a
+cell's slower delay at SS to its faster delay at FF. From the kit's Liberty at
+5 ps input slew and 1.44 fF it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - RVT
+     - LVT
+   * - ``HB4xp67``
+     - 2.73
+     - 2.39
+   * - ``HB2xp67``
+     - 2.47
+     - 2.19
+   * - ``BUFx2``
+     - 2.16
+     - 1.92
+
+The delay cells placed at endpoints (FIFO write pins and hold misses that
+repair leaves) are therefore the LVT ``HB4xp67``, ``HB2xp67`` and ``BUFx2``,
+each only where the pin's setup slack at SS exceeds 120, 60 or 35 ps. Hold
+repair itself still picks from every hold cell.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -875,7 +907,8 @@ Threshold voltages
 
 Synthesis maps to RVT and LVT only. SLVT cells come only from timing repair
 and stay at or under 32% of the cells of each level, which keeps them under
-32% over the die. Hold cells and port buffers are RVT.
+32% over the die. Port buffers are RVT. Hold repair's cells are mostly RVT,
+and the delay cells at endpoints are LVT (see Line bus).
 
 Estimates
 ---------

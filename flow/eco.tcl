@@ -42,24 +42,27 @@ stage_report 5_eco_before
 
 # The routed design's last setup and hold misses are repaired in place. Only
 # new and resized cells move, and only their nets are routed again. A second
-# round, on the first round's extracted wires, takes the hold misses that the
-# first round's routing left: on the top's run top-route-3 the one round
-# read +9.0 ps of APB hold before it and -2.1 ps after its own routing.
+# round, on the first round's extracted wires, takes the hold and slew misses
+# that the first round's routing left: on the top's run top-route-3 the one
+# round read +9.0 ps of APB hold before it and -2.1 ps after its own routing,
+# and the partition of run clean-1 kept 0.2 ps of core hold.
 source flow/hold_delays.tcl
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 set typical [sta::find_scene typical]
 
-# hold misses at any corner
-proc hold_misses {} {
-  return [llength [find_timing_paths -path_delay min -slack_max 0 \
+# endpoints under 2 ps of hold slack at any corner, and pins over their slew
+# limit
+proc eco_misses {} {
+  set hold [llength [find_timing_paths -path_delay min -slack_max 2.0 \
     -group_path_count 100000 -endpoint_path_count 1]]
+  return [list $hold [sta::max_slew_violation_count]]
 }
 
 for {set round 1} {$round <= 2} {incr round} {
   if {$round == 2} {
-    set misses [hold_misses]
-    puts "eco: $misses hold endpoints missed after round 1"
-    if {$misses == 0} break
+    lassign [eco_misses] hold_misses slew_misses
+    puts "eco: after round 1, $hold_misses endpoints under 2 ps of hold slack, $slew_misses pins over their slew limit"
+    if {$hold_misses == 0 && $slew_misses == 0} break
   }
   set before {}
   foreach inst [$block getInsts] {
@@ -103,7 +106,10 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 
   # slew on the extracted wires
-  repair_design -slew_margin 5 -cap_margin 5
+  # Sign-off, on its own extraction, read 331 ps on a net that this repair
+  # had left under 304 ps (the partition of run clean-1, limit 320 ps), so
+  # the margins are 15%.
+  repair_design -slew_margin 15 -cap_margin 15
 
   # clock pins over the typical slew limit
   # Sign-off holds clock-pin slew to 60 ps at the typical corner. A sink far
