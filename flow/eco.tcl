@@ -50,19 +50,69 @@ source flow/hold_delays.tcl
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 set typical [sta::find_scene typical]
 
-# endpoints under 2 ps of hold slack at any corner, and pins over their slew
-# limit
+# register and macro clock pins over 55 ps of slew at the typical corner, by
+# net; the partitions' clock pins are left out
+proc slow_clock_pins {} {
+  global typical
+  sta::worst_slack_cmd max
+  set slow {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getName] eq "gmpd_port"} continue
+    set vertex [lindex [$pin vertices] 0]
+    if {[$vertex slew_scenes_string rise $typical max 0 2] > 55.0} {
+      dict lappend slow [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  return $slow
+}
+
+# sinks in groups whose bounding box is at most span um on each side
+proc sink_groups {pins span} {
+  set groups {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [ord::dbu_to_microns $pin_x]
+    set y [ord::dbu_to_microns $pin_y]
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] box members
+      lassign $box x0 y0 x1 y1
+      set nx0 [expr {min($x0, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {$nx1 - $nx0 <= $span && $ny1 - $ny0 <= $span} {
+        lappend members $pin
+        lset groups $i [list [list $nx0 $ny0 $nx1 $ny1] $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $x $y $x $y] [list $pin]]
+    }
+  }
+  return [lmap group $groups {lindex $group 1}]
+}
+
+# endpoints under 2 ps of hold slack at any corner, pins over their slew
+# limit, and clock pins over 55 ps at the typical corner
 proc eco_misses {} {
   set hold [llength [find_timing_paths -path_delay min -slack_max 2.0 \
     -group_path_count 100000 -endpoint_path_count 1]]
-  return [list $hold [sta::max_slew_violation_count]]
+  set clock_pins 0
+  dict for {net_name pins} [slow_clock_pins] {
+    incr clock_pins [llength $pins]
+  }
+  return [list $hold [sta::max_slew_violation_count] $clock_pins]
 }
 
 for {set round 1} {$round <= 2} {incr round} {
   if {$round == 2} {
-    lassign [eco_misses] hold_misses slew_misses
-    puts "eco: after round 1, $hold_misses endpoints under 2 ps of hold slack, $slew_misses pins over their slew limit"
-    if {$hold_misses == 0 && $slew_misses == 0} break
+    lassign [eco_misses] hold_misses slew_misses clock_misses
+    puts "eco: after round 1, $hold_misses endpoints under 2 ps of hold slack, $slew_misses pins over their slew limit, $clock_misses clock pins over 55 ps"
+    if {$hold_misses == 0 && $slew_misses == 0 && $clock_misses == 0} break
   }
   set before {}
   foreach inst [$block getInsts] {
@@ -114,34 +164,28 @@ for {set round 1} {$round <= 2} {incr round} {
   # clock pins over the typical slew limit
   # Sign-off holds clock-pin slew to 60 ps at the typical corner. A sink far
   # from its leaf buffer can miss it on the routed wire alone, so the sinks
-  # over 55 ps get a buffer of their own beside them, in the first round
-  # only: a second round had put another buffer ahead of two partitions'
-  # clock pins.
-  set slow_sinks {}
-  set clock_pins {}
-  if {$round == 1} {
-    sta::worst_slack_cmd max
-    set clock_pins [sta::all_registers -clock_pins]
-  }
-  foreach pin $clock_pins {
-    set vertex [lindex [$pin vertices] 0]
-    if {[$vertex slew_scenes_string rise $typical max 0 2] > 55.0} {
-      dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+  # over 55 ps get a buffer beside them, one for each group of sinks within
+  # 20 um of each other. One buffer for all of a leaf's slow sinks had driven
+  # eight sinks over 82 um at 68 ps (the top of run clean-2). The partitions'
+  # clock pins get none: sign-off reads their slew through the partition's
+  # views, and a buffer ahead of two of them, legalized 50 um from its pin
+  # outside the partition, had delayed ports 0 and 3 against the top's
+  # balance (run clean-2).
+  dict for {net_name pins} [slow_clock_pins] {
+    foreach group [sink_groups $pins 20.0] {
+      set x 0.0
+      set y 0.0
+      foreach pin $group {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        set x [expr {$x + [ord::dbu_to_microns $pin_x]}]
+        set y [expr {$y + [ord::dbu_to_microns $pin_y]}]
+      }
+      set count [llength $group]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $group \
+        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+        -buffer_name clock_slew -net_name clock_slew_net
+      puts "eco: $count clock pins of $net_name over 55 ps at typical, behind their own buffer"
     }
-  }
-  dict for {net_name pins} $slow_sinks {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-      set x [expr {$x + [ord::dbu_to_microns $pin_x]}]
-      set y [expr {$y + [ord::dbu_to_microns $pin_y]}]
-    }
-    set count [llength $pins]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
-      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-      -buffer_name clock_slew -net_name clock_slew_net
-    puts "eco: $count clock pins of $net_name over 55 ps at typical, behind their own buffer"
   }
 
   # Port budgets count from a register near the clock's mean arrival, which
