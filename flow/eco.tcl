@@ -129,10 +129,16 @@ for {set round 1} {$round <= 2} {incr round} {
   # (about 35 ps at FF). This comes ahead of the slew repair, which must see
   # the new cells' loads: placed after it, one drove 29.3 fF at 709 ps of
   # slew (run top-route-3).
+  # The top's scan inputs of chains 0 to 7 get the same. Their budgets count
+  # from the top's own registers here, but flat over both levels from the
+  # mean of every core register, which lay earlier on run clean-3, where
+  # scan_in[6] then missed hold at SS by 6.7 ps into a top scan flop's SI
+  # (own check flat_timing, the only flat hold miss). They are bound to 5 ns
+  # in func and run at the shift clock in shift, so setup has room.
   if {$level eq "gmpd_top" && $round == 1} {
     unset_dont_use $hold_cells
     foreach bterm [$block getBTerms] {
-      if {[$bterm getIoType] ne "INPUT" || ![regexp {^apb_p(sel|enable|write|addr|wdata)} [$bterm getName]]} continue
+      if {[$bterm getIoType] ne "INPUT" || ![regexp {^(apb_p(sel|enable|write|addr|wdata)|scan_in\[[0-7]\]$)} [$bterm getName]]} continue
       set port_buffer ""
       foreach iterm [[$bterm getNet] getITerms] {
         if {[$iterm isInputSignal]} {
