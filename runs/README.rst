@@ -233,3 +233,80 @@ router's own. Cell counts exclude taps, fill and macros.
      - 30,176
      - 3,666
      - ``top-route-3.rst``
+   * - clean-1
+     - partition
+     - ``make signoff`` from an empty build folder, whole ``signoff run`` (FAIL, 25 pass)
+     - +6.4, all modes and corners
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 39,004
+     -
+     - ``clean-1.rst``
+   * - clean-1
+     - top
+     - ``make signoff`` from an empty build folder, whole ``signoff run`` (FAIL, 23 pass)
+     - +20.5, all modes and corners
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 30,220
+     - 3,697
+     - ``clean-1.rst``
+   * - port-eco-3
+     - partition
+     - ECO stage of commit 8e2d1a5 on clean-1's routed partition, whole ``signoff run`` (26 pass, failing only on a stale pending row)
+     - +6.4, all modes and corners
+     - 0
+     - +5.4
+     - 0
+     - 0
+     -
+     -
+     - ``clean-1.rst``, ``clean-2.rst``
+   * - clean-2
+     - partition
+     - ``make signoff`` from an empty build folder, whole ``signoff run`` (PASS, 27 checks)
+     - +6.4, all modes and corners
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 39,005
+     - 4,763
+     - ``clean-2.rst``
+   * - clean-2
+     - top
+     - ``make signoff`` from an empty build folder, whole ``signoff run`` (FAIL, 27 pass)
+     - +23.1, all modes and corners
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 30,219
+     - 3,696
+     - ``clean-2.rst``
+   * - clean-3
+     - partition
+     - ``make signoff`` on clean-2's build folder, ECO stage onward; whole ``signoff run`` (PASS, 27 checks)
+     - +6.4, all modes and corners
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 39,005
+     - 4,763
+     - ``clean-3.rst``
+   * - clean-3
+     - top
+     - ``make signoff`` on clean-2's build folder, floorplan onward; whole ``signoff run`` (PASS, 29 checks)
+     - +23.1, all modes and corners
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 30,218
+     - 3,696
+     - ``clean-3.rst``

@@ -151,7 +151,11 @@ Follow-up
 - ECO stage (commit 8e2d1a5): slew and capacitance repair with 15% margins,
   and a second round whenever an endpoint keeps under 2 ps of hold slack or
   a pin is over its slew limit. The partition's ECO stage was run again with
-  it on clean-1's routed database (run port-eco-3, ``runs/port-eco-3.rst``).
+  it on clean-1's routed database (run port-eco-3): its sign-off run passed
+  26 checks, setup +6.4 ps and hold +5.4 ps at FF, electrical with no pin
+  over, and failed only the slack check on the stale pending row. Its build
+  was lost with the machine before a record was written; run clean-2
+  rebuilt the same partition with the same figures (``runs/clean-2.rst``).
 - Top SDC (commit 5dd4d36): the func bound from scan inputs covers chains 0
   to 7 and 12 only.
 - ``signoff/pending`` drops the rows that now fail nothing.
@@ -159,7 +163,16 @@ Follow-up
 Own checks
 ----------
 
-The project's own checks of this run are in ``runs/own-checks.rst``.
+The build folder of this run was lost with the machine before all of its
+own-check reports had been read. Those that were read: ``clock_tree`` func
+SS, core insertion 662.4 ps and skew 264.1 ps (both over the limits), line
+101.8 and 5.9 ps; ``flat_timing`` func SS, PASS (setup +10 ps, hold +23 ps);
+the four-state reset simulation passed and its fault run without
+``apb_rst_n`` failed as required; the top's scan shift simulation passed
+on 13 chains. The FF and shift reports, ``level_area``, ``hold_buffers``
+and ``scripts-fault`` were not read. Run clean-2 has every own check
+(``runs/clean-2.rst``); ``runs/own-checks.rst`` holds those of runs
+port-route-2 and top-route-3.
 
 .. image:: gmpd_top_clean-1.png
 

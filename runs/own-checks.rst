@@ -6,6 +6,15 @@ sign-off netlists and parasitics of runs port-route-2 and top-route-3, with
 the make targets of ``make signoff``'s own-check step started one by one on
 the same build folder. The scan shift simulation of the linked top had not
 finished when this record was written, so no figure of it is claimed here.
+The own checks of the later runs are in their own records
+(``runs/clean-2.rst`` and ``runs/clean-3.rst``); the flat timing script's
+faults named below were fixed in commit df11972, and the reset simulation's
+fault run in commit d87c109.
+
+An own check of clock-pin slew at every corner and mode is called for only
+where the SDC sets a clock-path transition limit. Neither level's SDC sets
+one, so that script is not written; clock-pin slew is judged by
+sign-off's clocks check at TT against its 60 ps bar.
 
 .. list-table::
    :header-rows: 1
