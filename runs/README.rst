@@ -310,3 +310,25 @@ router's own. Cell counts exclude taps, fill and macros.
      - 30,218
      - 3,696
      - ``clean-3.rst``
+   * - clean-4
+     - partition
+     - ``make signoff`` on clean-3's build folder, ECO stage onward; whole ``signoff run`` (PASS, 27 checks)
+     - +6.4, all modes and corners
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 39,005
+     - 4,763
+     - ``clean-4.rst``
+   * - clean-4
+     - top
+     - ``make signoff`` on clean-3's build folder, floorplan onward; whole ``signoff run`` (PASS, 29 checks)
+     - +23.1, all modes and corners
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 30,232
+     - 3,697
+     - ``clean-4.rst``

@@ -20,7 +20,7 @@ gmpd_top,bench_cycles,117210
 gmpd_top,bench_port_gbps,60.2
 gmpd_top,bench_window_end_ns,76857
 gmpd_top,bench_window_start_ns,67314
-gmpd_top,cell_area_um2,3696.16
+gmpd_top,cell_area_um2,3697.33
 gmpd_top,core_area_um2,55936
 gmpd_top,die_area_um2,56496
 gmpd_top,excepted_endpoints,1038
@@ -29,7 +29,7 @@ gmpd_top,hold_slack_ns,0.005885
 gmpd_top,max_delays_ns,5.9542
 gmpd_top,period_ns,0.9542
 gmpd_top,power_mw,193.49
-gmpd_top,setup_slack_ns,0.023114
+gmpd_top,setup_slack_ns,0.0231
 gmpd_top,synth_cells,28338
 gmpd_top,timed_endpoints,12558
-gmpd_top,wire_length_um,190323
+gmpd_top,wire_length_um,190319

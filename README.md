@@ -10,34 +10,35 @@ ASAP7 at a 1.048 GHz core clock as two levels: the port partition `gmpd_port`,
 hardened once and placed four times, and the top `gmpd_top`, which holds the
 loop filter, the counters and the APB registers.
 
-![Routed top](runs/gmpd_top_clean-3.png)
+![Routed top](runs/gmpd_top_clean-4.png)
 
-The picture is the routed top of run clean-3 (the four partitions drawn as
+The picture is the routed top of run clean-4 (the four partitions drawn as
 their abstracts, the top's cells and its three SRAMs between ports 1 and 2).
 **Both levels are signed off**: `signoff run` gives SIGNOFF PASS on the
-partition (27 checks) and on the top (29 checks) of run clean-3, the flow of
-commit 095809a. Three of the project's own checks stay open on that run:
-flat hold from one scan input (-6.7 ps at SS), flat core clock skew
-(171.5 ps against 100 ps) and the top's utilization (43.4% against 52%);
-see the tables below and `signoff/pending`.
+partition (27 checks) and on the top (29 checks) of run clean-4, the flow of
+commit d425c72. Flat timing over both levels is met in both modes and
+corners. Two of the project's own checks stay open on that run: flat core
+clock skew (171.5 ps against 100 ps) and the top's utilization (43.4%
+against 52%); see the tables below and `signoff/pending`.
 
 ## Targets and results
 
 Sign-off figures of both levels, and the flat figures across both levels
 from the project's own checks on the same sign-off netlists and parasitics,
-come from run clean-3 (`make signoff` on commit 095809a, `runs/clean-3.rst`).
+come from run clean-4 (`make signoff` on commit d425c72, `runs/clean-4.rst`,
+worst paths in `runs/clean-4-paths.txt`).
 Function figures come from `signoff run` on the RTL, which is part of every
 level's sign-off run.
 
 | target | specification | measured | where |
 |---|---|---|---|
 | core and line clocks, partition | 954.2 ps and 1144.79 ps at SS, 5% OCV, hold at FF | setup +6.4 ps (`line_lock` budget), hold +5.4 ps at FF (`line_data` to a FIFO macro) | partition sign-off |
-| all clocks, top | as above, APB 5 ns | setup +23.1 ps, hold +5.9 ps at FF | top sign-off |
-| all clocks, flat over both levels | as above | setup +10 ps (core), +25 ps (line) at SS; hold +5 ps at FF; hold -6.7 ps at SS (func) and -6 ps (shift) from `scan_in[6]`: open | own check `flat_timing` |
+| all clocks, top | as above, APB 5 ns | setup +23.1 ps, hold +5.9 ps at FF (+23.7 ps at SS) | top sign-off |
+| all clocks, flat over both levels | as above | setup +10 ps (core), +25 ps (line) at SS; hold +5 ps at FF, +24 ps at SS, in func and shift | own check `flat_timing` |
 | insertion delay, skew | core 595/100 ps, line 350/80 ps | core 566.7 ps (met) and 171.5 ps at SS (open); line 101.8 ps and 5.9 ps | own check `clock_tree` |
 | clock-pin slew | 60 ps at TT (sign-off's ASAP7 bar) | partition 44.5 ps, top 53.9 ps | sign-off |
-| hold buffers | under 10% of cell area, all instances | 2.50% (569.4 µm²): cross-domain 0.70%, macro 0.56%, scan 0.87%, other 0.37% | own check `hold_buffers` |
-| SLVT share | at most 32% of cells | 0.43% (794 of 186,239 cells) | own check `level_area` |
+| hold buffers | under 10% of cell area, all instances | 2.51% (569.9 µm²): cross-domain 0.70%, macro 0.56%, scan 0.87%, other 0.38% | own check `hold_buffers` |
+| SLVT share | at most 32% of cells | 0.43% (794 of 186,252 cells) | own check `level_area` |
 | utilization | 52% at each level; top channels at most 12 µm | partition 53.4%, top 43.4%: open; widest channel 3.29 µm | own check `level_area` |
 | routing, DRC, LVS | clean | partition and top: no router violation, DRC and LVS (by tracing) pass | sign-off |
 | static IR drop | 1% partition, 2% top | partition 0.76% (5.34 mV); top 1.22% (8.53 mV) | sign-off |
@@ -60,19 +61,14 @@ the flow from synthesis through scan stitching, clock tree, global and
 detailed route, a scripted ECO stage, fill and GDS at both levels, with the
 partition's LEF and one Liberty view per corner, each written in a session of
 its own; `make signoff` from an empty build folder in one piece (run
-clean-2, 1 hour 57 minutes); sign-off of both levels (run clean-3); the
+clean-2, 1 hour 57 minutes); sign-off of both levels (runs clean-3 and
+clean-4); flat timing over both levels (run clean-4); the
 project's own checks (flat timing, flat insertion and skew, utilization and
 channel width, SLVT share, hold-buffer split, four-state reset simulation,
 scan shift simulation), each with a fault run that fails as required.
 
-Open (each listed in `signoff/pending`):
+Open (the first two are listed in `signoff/pending`):
 
-- Flat over both levels, `scan_in[6]` misses hold into a top scan flop's SI
-  by 6.7 ps at SS. Flat, the top's input budgets count from the mean of all
-  core registers, which lies earlier than the top's own registers' mean from
-  which the top's sign-off counts (+22.0 ps there). Commit d425c72 gives the
-  top's scan inputs of chains 0 to 7 a delay cell each in the ECO stage; it
-  is not in run clean-3.
 - Flat core clock skew is 171.5 ps at SS against 100 ps. Inside the
   partition, the assembly clock gates' branches of tributaries 1, 3 and 5
   arrive 50 to 80 ps after the other registers, and the ECO stage's
@@ -82,6 +78,17 @@ Open (each listed in `signoff/pending`):
 - The top's utilization is 43.4% against 52%.
 - The partition has 39,005 cells against its planned 26,000 at the smallest
   allowed size of six tributaries (`runs/sizing.rst`).
+- Weaknesses seen in the layout and not judged by sign-off: the top feeds
+  the clock pins of ports 0 and 3 over about 97 µm from buffers midway
+  between the partitions, at 76 and 72 ps of slew at TT by the ECO stage's
+  own extraction (read on run clean-2's top with the ECO stage of commit
+  798dc0a); sign-off reads those pins through the partition's views. The
+  top's worst register clock-pin slew is 53.9 ps against 60 ps.
+- Runs clean-3 and clean-4 were `make signoff` on copies of the previous
+  run's build folder, which the stage stamps redo from the first stage whose
+  inputs changed; the one run from an empty build folder is clean-2, on
+  commit c244bbb, whose top failed the clock-pin slew item that commit
+  798dc0a then fixed.
 
 The lock comparison of `signoff run` is not applicable in the runs above,
 whose checkouts stood outside the project's workspace; `signoff run --only
@@ -128,7 +135,7 @@ GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `tests/cases/` | vectors generated by `model/make_vectors.py` |
 | `constraints/` | one SDC per level, serving the `func` and `shift` modes |
 | `flow/` | one script per stage: synthesis, floorplan, power grid, placement with scan stitching, clock tree, route, ECO, extraction, final and GDS, abstract |
-| `scripts/` | the project's own checks and the figures summary |
+| `scripts/` | the project's own checks, the figures summary and the worst-path excerpt for run records |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, implementation plan, integration notes, design review |
 | `runs/` | run records, report excerpts and layout pictures |
