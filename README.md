@@ -14,12 +14,16 @@ loop filter, the counters and the APB registers.
 
 The picture is the routed top of run clean-4 (the four partitions drawn as
 their abstracts, the top's cells and its three SRAMs between ports 1 and 2).
-**Both levels are signed off**: `signoff run` gives SIGNOFF PASS on the
-partition (27 checks) and on the top (29 checks) of run clean-4, the flow of
-commit d425c72. Flat timing over both levels is met in both modes and
-corners. Two of the project's own checks stay open on that run: flat core
-clock skew (171.5 ps against 100 ps) and the top's utilization (43.4%
-against 52%); see the tables below and `signoff/pending`.
+The partition is signed off: `signoff run` gives SIGNOFF PASS on it (27
+checks) on run clean-4, the flow of commit d425c72. **The top is OPEN on its
+outline**: the locked limits now carry a goal on the die area of each level
+(at most 11,430 µm² for the partition, met at 11,138 µm²; at most 54,600 µm²
+for the top, 52% of its own area), and the top's die of run clean-4 is
+56,496 µm². Its other 29 checks passed on run clean-4, before the goal was
+added. Flat timing over both levels is met in both modes and corners. Two of
+the project's own checks stay open on that run: flat core clock skew (171.5
+ps against 100 ps) and the top's utilization (43.4% against 52%); see the
+tables below and `signoff/pending`.
 
 ## Targets and results
 
@@ -39,6 +43,7 @@ level's sign-off run.
 | clock-pin slew | 60 ps at TT (sign-off's ASAP7 bar) | partition 44.5 ps, top 53.9 ps | sign-off |
 | hold buffers | under 10% of cell area, all instances | 2.51% (569.9 µm²): cross-domain 0.70%, macro 0.56%, scan 0.87%, other 0.38% | own check `hold_buffers` |
 | SLVT share | at most 32% of cells | 0.43% (794 of 186,252 cells) | own check `level_area` |
+| die area (goal) | partition at most 11,430 µm², top at most 54,600 µm² | partition 11,138 µm² (met), top 56,496 µm² (open) | sign-off goals |
 | utilization | 52% at each level; top channels at most 12 µm | partition 53.4%, top 43.4%: open; widest channel 3.29 µm | own check `level_area` |
 | routing, DRC, LVS | clean | partition and top: no router violation, DRC and LVS (by tracing) pass | sign-off |
 | static IR drop | 1% partition, 2% top | partition 0.76% (5.34 mV); top 1.22% (8.53 mV) | sign-off |
@@ -67,8 +72,9 @@ project's own checks (flat timing, flat insertion and skew, utilization and
 channel width, SLVT share, hold-buffer split, four-state reset simulation,
 scan shift simulation), each with a fault run that fails as required.
 
-Open (the first two are listed in `signoff/pending`):
+Open (the first three are listed in `signoff/pending`):
 
+- The top's die is 56,496 µm² against its goal of at most 54,600 µm².
 - Flat core clock skew is 171.5 ps at SS against 100 ps. Inside the
   partition, the assembly clock gates' branches of tributaries 1, 3 and 5
   arrive 50 to 80 ps after the other registers, and the ECO stage's
