@@ -40,7 +40,18 @@ puts "synchronizers: [lsort -unique $labels], first stage $first_stage"
 # repair_timing -hold names each cell it inserts hold<N>. The HB delay cells
 # are barred from synthesis and freed for hold repair alone, so any of them is
 # a hold cell whatever its name.
+# Each cell also counts to its instance: u_port0 to u_port3 for the cells of
+# the partitions, top for the top's own.
+proc owner {cell} {
+  set path [split [get_full_name $cell] /]
+  if {[llength $path] > 1 && [regexp {^u_port[0-3]$} [lindex $path 0]]} {
+    return [lindex $path 0]
+  }
+  return top
+}
+set instances {u_port0 u_port1 u_port2 u_port3 top}
 set counts {}
+set instance_counts {}
 set hold_cells {}
 set by_name 0
 set by_master 0
@@ -49,6 +60,11 @@ foreach cell [get_cells -hierarchical *] {
   set reference [get_property $cell ref_name]
   if {[physical_only $reference] || $reference in $macro_masters} continue
   dict incr counts $reference
+  set instance [owner $cell]
+  if {![dict exists $instance_counts $instance $reference]} {
+    dict set instance_counts $instance $reference 0
+  }
+  dict set instance_counts $instance $reference [expr {[dict get $instance_counts $instance $reference] + 1}]
   set local [lindex [split [get_full_name $cell] /] end]
   if {[regexp {^hold[0-9]+$} $local]} {
     lappend hold_cells $cell
@@ -151,6 +167,8 @@ foreach class $order {
 }
 set mixed 0
 set unloaded 0
+set instance_hold {}
+set instance_hold_cells {}
 foreach cell $hold_cells {
   set classes {}
   foreach output [get_pins -of_objects $cell -filter "direction == output"] {
@@ -167,8 +185,15 @@ foreach cell $hold_cells {
   foreach class $order {
     if {$class in $classes} break
   }
+  set cell_area_of [dict get $area_of [get_property $cell ref_name]]
   lassign [dict get $totals $class] count area
-  dict set totals $class [list [incr count] [expr {$area + [dict get $area_of [get_property $cell ref_name]]}]]
+  dict set totals $class [list [incr count] [expr {$area + $cell_area_of}]]
+  set instance [owner $cell]
+  if {![dict exists $instance_hold $instance,$class]} {
+    dict set instance_hold $instance,$class 0.0
+  }
+  dict set instance_hold $instance,$class [expr {[dict get $instance_hold $instance,$class] + $cell_area_of}]
+  dict incr instance_hold_cells $instance
 }
 
 set hold_area 0.0
@@ -181,6 +206,60 @@ foreach class $order {
 if {$mixed || $unloaded} {
   puts "NOTE classes: $mixed cells reach endpoints of more than one class, $unloaded drive no load"
 }
+# by instance and by level
+# A class of a partition instance follows its cones into the top, so the
+# four copies of one netlist may split differently. The partition level is
+# the four copies together, each share is of the instance's or level's own
+# standard-cell area, and the class columns are in um2.
+proc own_area {names} {
+  global instance_counts area_of
+  set area 0.0
+  foreach name $names {
+    if {![dict exists $instance_counts $name]} continue
+    dict for {reference count} [dict get $instance_counts $name] {
+      set area [expr {$area + $count * [dict get $area_of $reference]}]
+    }
+  }
+  return $area
+}
+proc hold_row {label names} {
+  global order instance_hold instance_hold_cells
+  set row {}
+  set total 0.0
+  set cells 0
+  foreach class $order {
+    set area 0.0
+    foreach name $names {
+      if {[dict exists $instance_hold $name,$class]} {
+        set area [expr {$area + [dict get $instance_hold $name,$class]}]
+      }
+    }
+    dict set row $class $area
+    set total [expr {$total + $area}]
+  }
+  foreach name $names {
+    if {[dict exists $instance_hold_cells $name]} {
+      incr cells [dict get $instance_hold_cells $name]
+    }
+  }
+  set own [own_area $names]
+  puts [format "%-22s %6d %8.1f %8.1f %6.2f%% %12.1f %7.1f %7.1f %7.1f" $label $cells $own $total \
+    [expr {$own > 0 ? 100.0 * $total / $own : 0.0}] {*}[lmap class $order { dict get $row $class }]]
+  return [list $total $own $row]
+}
+puts [format "%-22s %6s %8s %8s %7s %12s %7s %7s %7s" "hold cells (um2)" cells cell_um2 hold_um2 of_own {*}$order]
+foreach instance $instances {
+  lassign [hold_row "instance $instance" [list $instance]] total own row
+  puts [format "FIGURE hold_area_um2:%s %.1f" $instance $total]
+}
+foreach {level names} {gmpd_port {u_port0 u_port1 u_port2 u_port3} gmpd_top top} {
+  lassign [hold_row "level $level" $names] total own row
+  puts [format "FIGURE hold_area_pct:%s %.2f" $level [expr {100.0 * $total / $own}]]
+  foreach class $order {
+    puts [format "FIGURE hold_area_pct:%s:%s %.2f" $level $class [expr {100.0 * [dict get $row $class] / $own}]]
+  }
+}
+
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts [format "FIGURE hold_area_um2 %.1f" $hold_area]
 puts [format "FIGURE hold_area_pct %.2f" $share]

@@ -1,0 +1,89 @@
+# Reads a level's hand-off views back as an integrator would, in OpenSTA:
+# the kit's Liberty at SS and FF, the partition's Liberty views (for the
+# top), the level's netlist, its SPEF at both corners and its SDC of one
+# mode. Reports the worst setup slack at SS and hold slack at FF, and fails
+# unless each is within TOLERANCE_PS of the level's sign-off figure for the
+# mode (report.json), so that the views time as sign-off timed the layout.
+#
+# Environment: LEVEL, MODE, HANDOFF_DIR (the level's hand-off folder),
+# PARTITION_DIR (the partition's, for the top), REPORT (sign-off's
+# report.json of the level), TOLERANCE_PS (default 1).
+
+source flow/platform.tcl
+
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set views $::env(HANDOFF_DIR)
+set tolerance 1.0
+if {[info exists ::env(TOLERANCE_PS)]} {
+  set tolerance $::env(TOLERANCE_PS)
+}
+
+set corners {slow fast}
+define_corners {*}$corners
+suppress_msg 1212
+foreach corner $corners {
+  foreach lib [cell_libraries $corner {R L SL}] {
+    read_liberty -corner $corner $lib
+  }
+  foreach master $macro_masters {
+    read_liberty -corner $corner $lib_dir/$master.lib
+  }
+  if {$level eq "gmpd_top"} {
+    read_liberty -corner $corner $::env(PARTITION_DIR)/gmpd_port_$corner.lib
+  }
+}
+read_verilog $views/$level.v
+link_design $level
+set spef [glob $views/${level}_*.spef]
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+read_sdc $views/${level}_$mode.sdc
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# sign-off's figures of this mode
+set channel [open $::env(REPORT)]
+set report [read $channel]
+close $channel
+set failed 0
+foreach {check corner code} {max slow SS min fast FF} {
+  set name [expr {$check eq "max" ? "setup" : "hold"}]_slack_${mode}_${code}_ns
+  if {![regexp "\"$name\": (\[-0-9.eE\]+)" $report -> signoff]} {
+    puts "ERROR report: $::env(REPORT) has no figure $name"
+    exit 1
+  }
+  set signoff [expr {$signoff * 1000.0}]
+  set slack [worst_slack -$check -corner $corner]
+  set verdict ok
+  if {abs($slack - $signoff) > $tolerance} {
+    set verdict "OFF by more than $tolerance ps"
+    set failed 1
+  }
+  puts [format "%s %s %s %s: %+.1f ps from the hand-off views, %+.1f ps at sign-off, %s" \
+    $level $mode [expr {$check eq "max" ? "setup" : "hold"}] $code $slack $signoff $verdict]
+}
+# Clock arrival at the partitions' clock pins, from the top's clock ports
+# (late, rising edge). The partition's Liberty counts the rest of the tree.
+if {$level eq "gmpd_top"} {
+  source /opt/signoff/sdc.tcl
+  foreach pin [lsort [lmap one [get_pins {u_port*/core_clk u_port*/line_clk}] { get_full_name $one }]] {
+    set arrivals [::clock_arrival::edges [lindex [[get_pins $pin] vertices] 0] rise max]
+    set figures {}
+    foreach corner $corners {
+      dict for {key time} $arrivals {
+        lassign $key clock at edge
+        if {$at eq $corner && $edge eq "rise"} {
+          lappend figures [format "%s %.1f ps" [dict get {slow SS fast FF} $corner] [expr {$time * 1e12}]]
+        }
+      }
+    }
+    puts "FIGURE clock_pin_arrival $pin from $clock: [join $figures {, }]"
+  }
+}
+if {$failed} {
+  puts "VERDICT handoff_check $level $mode FAIL"
+  exit 1
+}
+puts "VERDICT handoff_check $level $mode PASS"
