@@ -4,6 +4,8 @@
 # mode. Reports the worst setup slack at SS and hold slack at FF, and fails
 # unless each is within TOLERANCE_PS of the level's sign-off figure for the
 # mode (report.json), so that the views time as sign-off timed the layout.
+# Then reports the worst slack of each group of ports and, at the top, the
+# clock arrival at the partitions' clock pins.
 #
 # Environment: LEVEL, MODE, HANDOFF_DIR (the level's hand-off folder),
 # PARTITION_DIR (the partition's, for the top), REPORT (sign-off's
@@ -64,6 +66,47 @@ foreach {check corner code} {max slow SS min fast FF} {
   puts [format "%s %s %s %s: %+.1f ps from the hand-off views, %+.1f ps at sign-off, %s" \
     $level $mode [expr {$check eq "max" ? "setup" : "hold"}] $code $slack $signoff $verdict]
 }
+# Worst slack of each port group as built: setup at SS, hold at FF, from
+# the inputs or to the outputs.
+set groups(gmpd_port) {
+  line_in {line_data* line_valid line_sof} from
+  line_out {line_lock line_slip} to
+  switch_in {sw_credit_valid sw_credit_trib*} from
+  switch_out {sw_data* sw_valid sw_trib* sw_ready} to
+  from_top {inc_* cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_live} from
+  to_top {st_* ev_* cfg_rvalid cfg_rdata*} to
+  scan_in {scan_in*} from
+  scan_out {scan_out*} to
+  resets {core_rst_n line_rst_n} from
+}
+set groups(gmpd_top) {
+  line_in {line*_data* line*_valid line*_sof} from
+  line_out {line?_lock line?_slip} to
+  switch_in {sw*_credit_*} from
+  switch_out {sw?_data* sw?_valid sw?_trib* sw?_ready} to
+  apb_in {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} from
+  apb_out {apb_prdata* apb_pready apb_pslverr apb_irq} to
+  scan_in {scan_in*} from
+  scan_out {scan_out*} to
+  resets {core_rst_n apb_rst_n line*_rst_n} from
+}
+foreach {group patterns side} $groups($level) {
+  set ports [get_ports $patterns]
+  set figures {}
+  foreach {check corner code} {max slow SS min fast FF} {
+    set worst ""
+    foreach path [find_timing_paths -$side $ports -path_delay $check -corner $corner -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    lappend figures [expr {$worst eq "" ? "$code untimed" : [format "%s %s %+.1f ps" \
+      [expr {$check eq "max" ? "setup" : "hold"}] $code $worst]}]
+  }
+  puts "FIGURE port_slack $mode $group ([llength $ports] ports): [join $figures {, }]"
+}
+
 # Clock arrival at the partitions' clock pins, from the top's clock ports
 # (late, rising edge). The partition's Liberty counts the rest of the tree.
 if {$level eq "gmpd_top"} {
