@@ -1,15 +1,63 @@
+.. include:: handoff_run.txt
+
 Ennadai-GMPD integration notes
 ==============================
 
-Ennadai-GMPD (``gmpd_top``) is a hard block of 144.99 x 288.63 µm in ASAP7.
-It takes four deframed ODU4 streams from the coherent DSPs on its west edge and
-hands their ODU2 tributaries to the ODU switch on its east edge. APB and scan
-enter on the south edge. Inside, four copies of one hardened partition
-(``gmpd_port``) are stacked north to south in port order around a top region
-that holds the loop filter for the tributaries of all four ports, the counters and the APB
-slave. Behaviour is given in the Ennadai-GMPD specification, ports and
-registers in the Ennadai-GMPD interface, and floorplan, clocks and budgets in
-the Ennadai-GMPD implementation plan.
+``gmpd_top`` is a hard block of 167.664 x 336.96 µm (56,496 µm²) in ASAP7. It
+takes four deframed ODU4 streams from the coherent DSPs on its west edge and
+hands their ODU2 tributaries to the ODU switch on its east edge; APB and scan
+enter on the south edge. Inside, four copies of the hardened partition
+``gmpd_port`` stand north to south in port order, with the top region (loop
+filter, counters, APB slave, three SRAMs) between ports 1 and 2. Behaviour is
+in the specification, ports and registers in the interface, the views in
+``doc/handoff.rst``.
+
+Every figure below is from run |run| (``make signoff`` on commit |commit|):
+sign-off's ``signoff/<level>/report.json``, the project's own checks in
+``reports/``, the flow's ``gmpd_<level>/reports/`` and the simulations in
+``sims/``, or, where marked *hand-off*, from ``make handoff``'s reading of
+the views in ``handoff/checks/``. Times are in ps at SS (0.63 V, 100 °C) for
+setup and FF (0.77 V, 0 °C) for hold, with 5% derates on cells and wires and
+10% on the SRAMs, whose views are typical only.
+
+Pins
+----
+
+Die coordinates from the south-west corner. Signal pins are 0.3 µm deep from
+the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins (y on the west and east edges, x on the south edge)
+   * - west
+     - M4
+     - ``line0_`` 275.86 to 331.27 (``line0_clk`` at 331.25), ``line1_``
+       206.74 to 262.15, ``core_clk`` 155.66, ``core_rst_n`` 183.98,
+       ``line2_`` 77.57 to 132.98, ``line3_`` 8.45 to 63.86
+   * - east
+     - M4
+     - ``sw0_`` 268.61 to 335.11, ``sw1_`` 199.49 to 265.99, ``sw2_`` 73.73
+       to 140.23, ``sw3_`` 4.61 to 71.11
+   * - south
+     - M5
+     - ``apb_`` 9.07 to 121.90 (``apb_clk`` at 9.07, ``apb_rst_n`` at
+       121.87), ``scan_en`` 123.26, ``scan_in[12:0]`` 124.61 to 140.95,
+       ``scan_out[12:0]`` 142.27 to 158.62
+   * - north
+     -
+     - none
+   * - supply
+     - M9
+     - ``VSS`` and ``VDD`` straps over the whole height (y = 0.53 to 336.43),
+       16 each, 1.6 µm wide at a 10.8 µm pitch, ``VSS`` from x = 1.74,
+       ``VDD`` from x = 3.74
+
+The partitions are 161.136 x 69.12 µm at x = 3.264: ``u_port0`` R0 at y =
+267.312, ``u_port1`` R0 at 198.192, ``u_port2`` MX at 72.408, ``u_port3`` MX
+at 3.288; the top region is y = 141.53 to 198.19. The LEF obstructs M1 to M9.
 
 Clocks
 ------
@@ -17,239 +65,272 @@ Clocks
 .. list-table::
    :header-rows: 1
 
-   * - pin
-     - source
-     - frequency
-     - period timed
-     - setup uncertainty
+   * - clock port
+     - period (func / shift)
+     - setup uncertainty (hold 8 for all)
+     - mean arrival at the registers, SS / TT / FF
+     - flat insertion and skew, SS / FF (limit)
    * - ``core_clk``
-     - system PLL
-     - 1.048 GHz
-     - 954.2 ps
-     - 28.6 ps
+     - 954.2 / 10,000
+     - 28.6 / 300
+     - top registers 436.5 / 324.9 / 263.8; partition registers 291.3 / 213.7
+       / 170.0 after the partition's pin
+     - 566.7 / 361.5 (595); skew 171.5 / 123.2 (100): **open**
    * - ``line<k>_clk``
-     - recovered clock of the DSP of port k
-     - 873.5 MHz +/-20 ppm
-     - 1144.79 ps, the period at +20 ppm
-     - 34.3 ps
+     - 1,144.79 / 10,000
+     - 34.3 / 300
+     - none at the top; partition registers 89.7 / 64.2 / 50.3 after the
+       partition's pin
+     - 101.5 to 101.9 / 57.2 to 57.6 (350); skew 5.9 / 3.9 (80)
    * - ``apb_clk``
-     - system
-     - 200 MHz
-     - 5.0 ns
-     - 150 ps
-   * - every clock pin in shift
-     - tester
-     - 100 MHz at most
-     - 10 ns
-     - 300 ps
+     - 5,000 / 10,000
+     - 150 / 300
+     - 321.5 / 253.3 / 215.3
+     - 239.7 to 432.4 at SS, skew 192.8 (no limit)
 
-The three functional domains are asynchronous to one another, and the block
-needs no phase relation between them. The setup uncertainty of 3% of each
-period is all the margin held for the source's jitter, and a source with more
-needs a new timing run. The views are timed with every input, clocks included,
-driven by ``BUFx4_ASAP7_75t_R`` and with 5 fF on every output.
+The domains are asynchronous to one another; the uncertainty is the only
+margin for the sources' jitter. Sign-off's per-level figures at SS: partition
+``core_clk`` latency 291.3 and skew 137.4, port-register skew 29.6; top 436.5
+and 153.6, port-register skew 86.7. Clock-pin slew at TT is 44.5 in the
+partition and 53.9 at the top (limit 60). Flat figures are the own check
+``clock_tree`` over 19,155 core registers (31 macros apart) of all five
+instances.
 
-The core clock reaches the block's registers about 450 ps after the edge at the
-``core_clk`` pin (estimate), within the limit of 595 ps. The Liberty view
-carries this delay in its arcs, so chip timing needs no separate figure.
+Arrival at the partitions' clock pins from the top's clock ports, late edge
+(*hand-off*, ``checks/gmpd_top_timing_func.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - ``u_port0``
+     - ``u_port1``
+     - ``u_port2``
+     - ``u_port3``
+   * - ``core_clk``, SS / FF
+     - 147.4 / 98.3
+     - 131.9 / 83.3
+     - 135.2 / 86.9
+     - 145.9 / 96.6
+   * - ``line_clk``, SS / FF
+     - 21.3 / 10.3
+     - 21.4 / 10.3
+     - 21.1 / 10.0
+     - 21.1 / 9.9
+
+Port budgets
+------------
+
+Budgets are those of the hand-off SDCs. Core and APB budgets count from the
+clock pin of the register nearest the mean arrival (``-reference_pin``, named
+in each SDC); line budgets count from the edge at the ``line<k>_clk`` port,
+since the top has no line register. Every input, clocks included, is timed
+with a ``BUFx4_ASAP7_75t_R`` driver and every output with 5 fF. Worst slack
+in ``func`` (*hand-off*, ``checks/gmpd_top_timing_func.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - max / min delay outside
+     - setup SS
+     - hold FF
+   * - ``line<k>_data``, ``_valid``, ``_sof`` (in, 520)
+     - ``line<k>_clk``
+     - 744.1 / 0
+     - +37.4
+     - +35.3
+   * - ``line<k>_lock``, ``_slip`` (out, 8)
+     - ``line<k>_clk``
+     - 744.1 / 0
+     - +136.1
+     - +105.6
+   * - ``sw<k>_credit_`` (in, 20)
+     - ``core_clk``
+     - 429.4 / 0
+     - +59.2
+     - +101.6
+   * - ``sw<k>_data``, ``_valid``, ``_trib``, ``_ready`` (out, 536)
+     - ``core_clk``
+     - 429.4 / 0
+     - +241.6
+     - +43.9
+   * - ``apb_p*`` in (47)
+     - ``apb_clk``
+     - 2,500 / 0
+     - +1,420.6
+     - +50.0
+   * - ``apb_prdata``, ``_pready``, ``_pslverr``, ``apb_irq`` (out, 35)
+     - ``apb_clk``
+     - 2,500 / 0
+     - +2,068.8
+     - +54.7
+   * - ``core_rst_n``, ``line<k>_rst_n``, ``apb_rst_n``
+     - asynchronous
+     - bound 954.2, no removal check
+     - +665.0
+     -
+
+Line inputs must be valid 744.1 ps after an edge of ``line<k>_clk`` at the
+block's pins and stay unchanged until that edge; skew between the clock and
+its data in the chip's wiring counts against the DSP's 744.1 ps. The lock and
+slip outputs change no earlier than the edge and are valid 1,144.79 - 744.1
+- 34.3 = 366.3 ps after it, here with 136.1 ps to spare. The switch must drop
+its count of credits outstanding at every fall of ``sw<k>_ready`` (at every
+core reset) and grant its pool afresh after the next rise (design review,
+R5).
+
+Power and IR
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - block (``gmpd_top``)
+     - each partition
+   * - power at TT, sustained workload (111.8 µs)
+     - 193.5 mW, of which 187.6 mW in macros (the four partitions and three
+       SRAMs), 1.9 mW clock
+     - 43.8 mW, of which 32.3 mW in SRAM macros, 2.5 mW clock
+   * - static IR drop, VDD
+     - 1.22%, 8.53 mV, at ``u_port1`` (83.41, 232.75); limit 2%
+     - 0.76%, 5.34 mV, at a FIFO macro; limit 1%
+   * - static IR drop, VSS
+     - 1.21%, 8.46 mV, at ``u_port3`` (83.22, 37.85)
+     - 0.76%, 5.33 mV
+
+The drops are from the M9 straps to every cell; the chip's own drop up to the
+straps is outside the block's 3% (2% top, 1% partition). At 0.70 V the
+workload draws about 276 mA on average.
 
 Resets
 ------
 
-Every reset input is active low and asynchronous, and may be asserted alone, in
-any order and in mid-traffic. The behaviour during each reset and the minimum
-lengths in cycles are given in the specification (Ennadai-GMPD specification,
-Clocks, modes and resets, and Minimum reset lengths). At the timed clocks the
-minimum lengths are the following.
+All resets are active low and asynchronous, and may be asserted alone, in
+any order and in mid-traffic; there is no required order. Each is
+synchronized in every domain it clears. Minimum low times (specification,
+Minimum reset lengths):
 
 .. list-table::
    :header-rows: 1
 
    * - reset
      - minimum low time
-     - set by
      - ready after release
    * - ``core_rst_n``
-     - 9.16 ns
-     - 8 cycles of the line clocks (8 x 1144.84 ps at -20 ppm), longer than 8
-       core cycles (7.63 ns)
-     - ``sw<k>_ready`` and APB access to core-side registers after 4 + 128 core
-       cycles, 126.0 ns
+     - 9.16 ns (8 cycles of the line clocks at -20 ppm, longer than 8 core
+       cycles)
+     - ``sw<k>_ready`` and APB access to core-side registers after 4 + 128
+       core cycles, 126.0 ns, once the three SRAMs are cleared
    * - ``line<k>_rst_n``
-     - 9.16 ns
-     - 8 cycles of line clock k
+     - 9.16 ns (8 line cycles and 8 core cycles)
      - port k searches for frame alignment again
    * - ``apb_rst_n``
-     - 40 ns
-     - 8 APB cycles
-     - ``apb_pready`` rises. The configuration is kept
+     - 40 ns (8 APB cycles)
+     - ``apb_pready`` rises; the configuration is kept
 
-A core reset clears the configuration and sets ``STATUS.core_reset``, after
-which software must write the configuration again. Reset inputs are held high
-during scan shift.
-
-Switch interface
-----------------
-
-Each switch port (``sw<k>_``) sends one 128-bit beat a cycle on ``core_clk``
-with credit return (Ennadai-GMPD interface, Switch protocol). The switch holds a
-pool of credits for each tributary and grants it after ``sw<k>_ready`` rises,
-at most 255 credits a tributary. ``sw<k>_ready`` falls at every core reset, on
-all four ports at once, and credits presented while it is low are ignored. The
-switch must therefore drop its count of credits outstanding at every fall of
-``sw<k>_ready`` and grant the pool afresh after the next rise. A switch that
-carries its old count across a core reset can stall a tributary for good
-(Ennadai-GMPD design review, R5).
-
-Switch inputs and outputs have 45% of the core period, 429.4 ps, outside the
-block, counted from the mean arrival of the core clock at the block's
-registers.
-
-Line interface
---------------
-
-The line bus of each port is timed from the edge at the ``line<k>_clk`` pin,
-since the block has no line-domain register at its top level.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - direction
-     - window at the block's pins
-   * - ``line<k>_data``, ``line<k>_valid``, ``line<k>_sof``
-     - in
-     - valid from 744.1 ps (65%) after an edge of ``line<k>_clk`` until the
-       next edge, and unchanged before that edge
-   * - ``line<k>_lock``, ``line<k>_slip``
-     - out
-     - changed no earlier than an edge of ``line<k>_clk`` and valid at most
-       400.7 ps after it, which leaves the DSP 744.1 ps
-   * - ``line<k>_clk``
-     - in
-     - the reference for both rows
-
-The DSP launches the line bus late from its FEC correction stage. The 65%
-budget gives it 744.1 ps, which leaves the block 400.7 ps from its pins to its
-FIFO macros. Inside the partition, after the strip buffer and with the line
-clock tree, the macro setup and the uncertainty counted, about 401 ps remain
-(Ennadai-GMPD implementation plan, Line bus). Any skew between
-``line<k>_clk`` and its data in the chip's wiring counts against the DSP's
-744.1 ps and must never move data ahead of the clock edge. The DSP captures
-``line<k>_lock`` and ``line<k>_slip`` on the next edge and has 744.1 ps for its
-own wiring and setup. The block holds 34.3 ps of uncertainty inside its 400.7
-ps, so its own path is timed to 366.3 ps. Both outputs are driven from
-flip-flops at the partition's west edge, early in a line clock tree of about
-150 ps (estimate).
-
-The line port has no back pressure. A beat that cannot be written is dropped
-and marked by ``line<k>_slip`` (Ennadai-GMPD specification, Crossing FIFO).
-
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - layer
-     - pins, in die coordinates from the south-west corner
-   * - west
-     - M4
-     - ``line0_`` at y = 224.91 to 288.09 µm, ``line1_`` at 161.73 to 224.91
-       µm, ``core_clk`` and ``core_rst_n`` at 128.52 to 161.73 µm, ``line2_``
-       at 65.34 to 128.52 µm, ``line3_`` at 2.16 to 65.34 µm
-   * - east
-     - M4
-     - ``sw0_`` to ``sw3_`` at the same heights as ``line0_`` to ``line3_``
-   * - south
-     - M5
-     - ``apb_`` in the west half, ``scan_en``, ``scan_in`` and ``scan_out`` in
-       the east half
-   * - north
-     -
-     - none
-
-Views
------
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - ``gmpd_top``
-     - ``gmpd_port`` (partition abstract)
-   * - GDS
-     - the die, partitions included
-     - the partition
-   * - LEF
-     - outline, signal pins, M9 supply pins, obstruction of M1 to M9
-     - outline, signal pins on M4 and M5, M5 supply pins, obstruction of M1
-       to M5
-   * - Liberty
-     - timing model, one file for each of SS and FF
-     - timing model, one file for each of SS and FF
-   * - netlist
-     - Verilog, with ``gmpd_port`` as four instances
-     - Verilog
-   * - SPEF
-     - one for each corner
-     - one for each corner
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
-
-Each Liberty view is written in a session with one corner, from an SDC that
-sets no driving cell on the clock ports. Otherwise the driver's delay (about 25
-ps) is counted into every arc. The kit ships no GDS for its SRAM macros, so the
-GDS has no layout inside the 23 SRAMs. The netlists name the kit's cells and
-SRAM macros. The RTL reaches each SRAM through a wrapper with its own
-simulation model, because the kit's models have the wrong ports or none.
-
-Supply
-------
-
-``VDD`` and ``VSS`` are brought out as M9 straps, 0.48 µm wide at a 10.8 µm
-pitch, across the whole die. The block holds its static IR drop to 3% of the
-supply from those straps to every cell (2% in the top, 1% in each partition).
-The chip's own drop up to the M9 straps is outside that budget. The SRAM
-macros are taken at 0.8 mW for each ``fakeregfile_32x46`` and 1.2 mW for each
-``fakeregfile_128x64`` and ``fakeram7_128x64``, 22.8 mW for all 23. The block's
-total power has not yet been measured. It comes from the sign-off power run on
-the sustained workload.
+A core reset clears the configuration and sets ``STATUS.core_reset``. Hold
+every reset high during scan shift. On the final netlists of run |run| the
+four-state reset simulation saw no unknown control output over 1,500 core
+cycles after the last release, and each of the six runs with one reset held
+off failed as required (``sims/reset_x``).
 
 Scan
 ----
+
+Thirteen chains, each in one clock domain; there is no scan clock, the tester
+drives every clock pin. Lengths are scan flops as stitched
+(``gmpd_<level>/reports/scan_chains.txt``) and as shifted by the scan
+simulation (``sims/scan_top``: 13 chains, 2,641 cycles at 10 ns, pass).
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - path
+     - path, ``scan_in[c]`` to ``scan_out[c]``
+     - flops
+     - lockup latches
+     - polarity at ``scan_out``
    * - 0 to 7
      - ``core_clk``
-     - through the top region and all four partitions
+     - top head segment, ``u_port0`` to ``u_port3``, top tail segment
+     - 2,380 (chain 0), 2,381 (2 and 5), 2,385 (others)
+     - 6: end of head and tail, end of each partition segment
+     - chain 0 true, 1 to 7 inverted
    * - 8 to 11
-     - ``line0_clk`` to ``line3_clk``
-     - inside partition 0 to 3
+     - ``line<k>_clk``, k = c - 8
+     - chain 8 of ``u_port<k>`` alone
+     - 81
+     - 1, end of the segment
+     - inverted
    * - 12
      - ``apb_clk``
-     - inside the top region
+     - the top's APB flops
+     - 87
+     - 1, end of the chain
+     - inverted
 
-``scan_en`` is 1 during shift and 0 otherwise, and holds every clock gate open
-while it is 1. There is no scan clock. The tester drives every clock pin at up
-to 100 MHz, and each chain stays in one clock domain. Every chain segment that
-leaves a level ends in a lockup latch on its launching clock. The reset
-synchronizers are not on chains. Chain lengths are measured after scan
-insertion.
+Lockup latches are ``DLLx1_ASAP7_75t_R`` on the segment's launching clock and
+pass the last bit at the falling edge. Reset synchronizers are not on chains.
+Shift: ``scan_en`` = 1 holds every clock gate open, every clock at 10 ns (100
+MHz at most) with 300 ps of setup uncertainty, ``scan_in`` valid 6,000 ps (60%)
+after the reference and held 0 ps, ``scan_out`` 1,000 ps (10%) before the
+next, the reference being the mean register arrival for chains 0 to 7 and
+12 and the clock port's edge for chains 8 to 11. Worst slack in ``shift``
+(*hand-off*, ``checks/gmpd_top_timing_shift.txt``): ``scan_in`` setup
++3,246.0 and hold +44.6, ``scan_out`` +3,082.7 and +5,123.6. The whole block in
+shift: setup +67.3, hold +5.9.
 
-Estimates
+Which SDC
 ---------
 
-The SRAM views of the kit are typical only. Every figure that rests on them is
-an estimate: timing at the SRAM pins, which is derated by 10%, the SRAM power
-above, and the IR drop that includes it. Until the first synthesis and layout
-runs of each level, the sizes, insertion delays and power in these notes are
-the implementation plan's estimates. Each is replaced by the measured figure,
-with the name of the run that made it.
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``gmpd_top``
+     - ``gmpd_port`` (hierarchical or partition-level timing)
+   * - mission (``scan_en`` = 0)
+     - ``gmpd_top/gmpd_top_func.sdc``
+     - ``gmpd_port/gmpd_port_func.sdc``
+   * - scan shift (``scan_en`` = 1)
+     - ``gmpd_top/gmpd_top_shift.sdc``
+     - ``gmpd_port/gmpd_port_shift.sdc``
+
+Each file fixes its mode and needs no variable, helper script or
+environment. It is written for the routed netlist with its SPEF and
+propagated clocks (it ends in ``set_propagated_clock [all_clocks]``); read
+against other netlists, the ``-reference_pin`` registers and the
+``get_pins``/``get_cells`` patterns must still exist. In ``func`` the scan
+ports and the partitions' scan pins keep a 5 ns bound in place of their
+shift budgets. With these views OpenSTA gives the same worst slack as
+sign-off in both modes (``doc/handoff.rst``, Checks).
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - goal
+     - run |run|
+   * - flat ``core_clk`` skew over all five instances
+     - at most 100 ps
+     - 171.5 ps at SS, 123.2 ps at FF (insertion 566.7 ps meets 595)
+   * - the top's die area
+     - at most 54,600 µm²
+     - 56,496 µm² (167.664 x 336.96 µm)
+   * - the top's utilization
+     - 52%
+     - 43.4%
+   * - Liberty model of ``gmpd_top``
+     - none set
+     - not written by the flow; time the block from netlist, SPEF and SDC
+   * - SRAM views
+     - none set
+     - typical only, so SRAM timing, power and the IR drop that includes them
+       are estimates; no GDS inside the 23 SRAMs

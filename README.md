@@ -120,10 +120,23 @@ on the partition and then on the top, runs the project's own checks and
 simulations (`flow/signoff.mk`, `flow/sims.mk`) with their fault runs, and
 prints the figures (`scripts/figures.py`). From an empty build folder it
 took 1 hour 57 minutes at eight threads a stage on a 15-core machine (run
-clean-2); `make signoff NUM_THREADS=8` repeats a run exactly. `make final` and
-`make handoff` build the GDS and the hand-off views (GDS, LEF, Liberty,
-netlist, SPEF, SDC) under `build/`, which should be a link to a folder outside
-the checkout.
+clean-2); `make signoff NUM_THREADS=8` repeats a run exactly. `make final`
+builds the GDS of both levels under `build/`, which should be a link to a
+folder outside the checkout.
+
+`make handoff`, after `make signoff`, builds the hand-off views under
+`build/handoff/` (`flow/handoff.mk`, `doc/handoff.rst`): the partition's
+abstract (LEF, Liberty at SS, TT and FF), both GDS, both final netlists, one
+SPEF a level for all corners (the kit's RC rules hold one model), a plain SDC
+for each mode and level generated from `constraints/` by
+`flow/handoff_sdc.tcl` and read back against the committed SDC, and the
+hold-buffer split by class, level and instance. It then reads the views back:
+GDS and LEF against the die, and OpenSTA on the views against sign-off's
+slack in each mode. Each view depends on its inputs and generator, so a
+second run does nothing; the full run takes about 8 minutes at
+`NUM_THREADS=4`. The run the views come from is named once, in
+`doc/handoff_run.txt`. `doc/integration.rst` gives the figures of that run
+for chip integration.
 
 Tools: the machine's `signoff` command (the project's sign-off, which the
 project neither wraps nor copies), Yosys with `read_slang`, OpenROAD, OpenSTA,
@@ -143,5 +156,5 @@ GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `flow/` | one script per stage: synthesis, floorplan, power grid, placement with scan stitching, clock tree, route, ECO, extraction, final and GDS, abstract |
 | `scripts/` | the project's own checks, the figures summary and the worst-path excerpt for run records |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, implementation plan, integration notes, design review |
+| `doc/` | specification, interface, implementation plan, integration notes, hand-off views, design review |
 | `runs/` | run records, report excerpts and layout pictures |
