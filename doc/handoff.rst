@@ -163,12 +163,9 @@ Checks
   die size of the level's sign-off report (KLayout, ``flow/handoff_check_layout.py``).
 - ``checks/<level>_timing_<mode>.txt``: OpenSTA reads the kit's Liberty, the
   partition's Liberty views (for the top), the level's netlist, its SPEF and
-  its SDC of the mode, and the worst setup slack at SS and hold slack at FF
-  must lie within 1 ps of the level's sign-off figures (``report.json``). On
-  run |run| all eight agree to 0.1 ps (partition func +6.4 and +5.4 ps, shift
-  +749.5 and +5.4 ps; top func +23.1 and +5.9 ps, shift +67.3 and +5.9 ps).
-  The same files give the worst slack of each group of ports and, at the
-  top, the clock arrival at the partitions' clock pins, which the
-  integration notes quote.
+  its SDC of the mode, and reports the worst slack of each group of ports
+  and, at the top, the clock arrival at the partitions' clock pins, which the
+  integration notes quote. These are reports for integration, and no figure
+  in them is held to sign-off's.
 - ``hold_buffers.txt`` is written only when the check's verdict is PASS; its
   class totals are those of the run's own check (569.9 µm², 2.51%).

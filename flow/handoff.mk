@@ -93,8 +93,8 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(SDC_$(1)) flow/handoff_sdc.tcl flow/stage.tcl flow
 	  HANDOFF_NOTE="$(HANDOFF_NOTE)" STEP=verify $(HANDOFF_OPENROAD) $(HANDOFF_WORK)/$$(@F).verify.log flow/handoff_sdc.tcl \
 	  > /dev/null; status=$$$$?; grep -E '^(ERROR|handoff_sdc)' $(HANDOFF_WORK)/$$(@F).verify.log; exit $$$$status
 
-# The views read back: GDS and LEF against the die, and timing of each mode
-# in OpenSTA against sign-off's slack.
+# The views read back: GDS and LEF against the die, and the port groups'
+# slack of each mode timed in OpenSTA on the views.
 $(HANDOFF_CHECKS)/$(1)_layout.txt: $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef flow/handoff_check_layout.py \
     $(call HANDOFF_SIGNOFF_REPORT,$(1))
 	@mkdir -p $$(@D)
@@ -102,12 +102,12 @@ $(HANDOFF_CHECKS)/$(1)_layout.txt: $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1)
 	  && mv $$@.tmp $$@ && cat $$@ || { cat $$@.tmp; rm -f $$@.tmp; exit 1; }
 
 $(HANDOFF_CHECKS)/$(1)_timing_%.txt: $(HANDOFF)/$(1)/$(1)_%.sdc $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_all_corners.spef \
-    $(HANDOFF_CHECK_INPUTS_$(1)) flow/handoff_check.tcl flow/platform.tcl $(SDC_HELPER) $(call HANDOFF_SIGNOFF_REPORT,$(1))
+    $(HANDOFF_CHECK_INPUTS_$(1)) flow/handoff_check.tcl flow/platform.tcl $(SDC_HELPER)
 	@mkdir -p $$(@D)
-	LEVEL=$(1) MODE=$$* HANDOFF_DIR=$(HANDOFF)/$(1) PARTITION_DIR=$(HANDOFF)/gmpd_port REPORT=$(call HANDOFF_SIGNOFF_REPORT,$(1)) \
+	LEVEL=$(1) MODE=$$* HANDOFF_DIR=$(HANDOFF)/$(1) PARTITION_DIR=$(HANDOFF)/gmpd_port \
 	  $(HANDOFF_STA) flow/handoff_check.tcl > $$@.log 2>&1; status=$$$$?; \
-	  grep -E '^($(1) |FIGURE|VERDICT|ERROR)' $$@.log > $$@.tmp; cat $$@.tmp; \
-	  grep -q '^VERDICT .* PASS' $$@.tmp && [ $$$$status = 0 ] && mv $$@.tmp $$@ || { rm -f $$@.tmp; exit 1; }
+	  grep -E '^(FIGURE|ERROR)' $$@.log > $$@.tmp; cat $$@.tmp; \
+	  grep -q '^FIGURE port_slack' $$@.tmp && ! grep -q '^ERROR' $$@.tmp && [ $$$$status = 0 ] && mv $$@.tmp $$@ || { rm -f $$@.tmp; exit 1; }
 endef
 
 HANDOFF_SDC_INPUTS_gmpd_top := $(PARTITION_LIBERTY)

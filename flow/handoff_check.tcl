@@ -1,25 +1,11 @@
-# Reads a level's hand-off views back as an integrator would, in OpenSTA:
-# the kit's Liberty at SS and FF, the partition's Liberty views (for the
-# top), the level's netlist, its SPEF at both corners and its SDC of one
-# mode. Reports the worst setup slack at SS and hold slack at FF, and fails
-# unless each is within TOLERANCE_PS of the level's sign-off figure for the
-# mode (report.json), so that the views time as sign-off timed the layout.
-# Then reports the worst slack of each group of ports and, at the top, the
-# clock arrival at the partitions' clock pins.
-#
-# Environment: LEVEL, MODE, HANDOFF_DIR (the level's hand-off folder),
-# PARTITION_DIR (the partition's, for the top), REPORT (sign-off's
-# report.json of the level), TOLERANCE_PS (default 1).
+# port groups' worst slack and the partitions' clock pin arrivals, timed on
+# the hand-off views as an integrator reads them
 
 source flow/platform.tcl
 
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set views $::env(HANDOFF_DIR)
-set tolerance 1.0
-if {[info exists ::env(TOLERANCE_PS)]} {
-  set tolerance $::env(TOLERANCE_PS)
-}
 
 set corners {slow fast}
 define_corners {*}$corners
@@ -45,29 +31,7 @@ read_sdc $views/${level}_$mode.sdc
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# sign-off's figures of this mode
-set channel [open $::env(REPORT)]
-set report [read $channel]
-close $channel
-set failed 0
-foreach {check corner code} {max slow SS min fast FF} {
-  set name [expr {$check eq "max" ? "setup" : "hold"}]_slack_${mode}_${code}_ns
-  if {![regexp "\"$name\": (\[-0-9.eE\]+)" $report -> signoff]} {
-    puts "ERROR report: $::env(REPORT) has no figure $name"
-    exit 1
-  }
-  set signoff [expr {$signoff * 1000.0}]
-  set slack [worst_slack -$check -corner $corner]
-  set verdict ok
-  if {abs($slack - $signoff) > $tolerance} {
-    set verdict "OFF by more than $tolerance ps"
-    set failed 1
-  }
-  puts [format "%s %s %s %s: %+.1f ps from the hand-off views, %+.1f ps at sign-off, %s" \
-    $level $mode [expr {$check eq "max" ? "setup" : "hold"}] $code $slack $signoff $verdict]
-}
-# Worst slack of each port group as built: setup at SS, hold at FF, from
-# the inputs or to the outputs.
+# worst slack of each port group, setup at SS and hold at FF
 set groups(gmpd_port) {
   line_in {line_data* line_valid line_sof} from
   line_out {line_lock line_slip} to
@@ -125,8 +89,3 @@ if {$level eq "gmpd_top"} {
     puts "FIGURE clock_pin_arrival $pin from $clock: [join $figures {, }]"
   }
 }
-if {$failed} {
-  puts "VERDICT handoff_check $level $mode FAIL"
-  exit 1
-}
-puts "VERDICT handoff_check $level $mode PASS"

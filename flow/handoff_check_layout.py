@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Read a level's hand-off GDS and LEF back and hold them to its sign-off
-figures: the GDS must have the level as its only top cell, with a bounding
-box of the die, and the LEF must hold a macro of the level's name and die
-size.
-
-    handoff_check_layout.py LEVEL GDS LEF REPORT_JSON
-"""
+"""Hold a level's hand-off GDS and LEF to the die of its sign-off report."""
 
 import json
 import re

@@ -1,27 +1,9 @@
-# Writes a level's SDC for one mode as an integrator reads it: a plain SDC
-# with the mode fixed, no environment variable, no ::sdc_mode and no helper
-# procedure, from the committed constraints/<level>.sdc.
-#
-# The committed SDC is evaluated twice in this session. First as sign-off
-# reads it, on the final layout with its parasitics at SS, TT and FF, with
-# SIGNOFF_MODE set, so that at_mean_arrival (/opt/signoff/sdc.tcl) picks its
-# reference registers on the built clock trees. Then in a child interpreter
-# whose SDC commands print themselves with their arguments evaluated: Tcl
-# variables and expressions become numbers, object queries keep their
-# patterns, at_mean_arrival becomes the '-clock CLOCK -reference_pin PIN'
-# that the first reading chose, and each comment of the source goes with the
-# commands that follow it. Comments over branches of the other mode are left
-# out with their commands.
-#
-# STEP=write writes OUT (the SDC) and REFERENCE (OpenSTA's write_sdc of the
-# source as read; OUT.reference by default). STEP=verify, in a session of its
-# own, reads OUT with SIGNOFF_MODE and ::sdc_mode set to the other mode,
-# writes the constraints back and fails unless they equal REFERENCE line for
-# line, in any order.
-#
-# Environment: LEVEL, BUILD_DIR, NUM_THREADS (flow/stage.tcl), SDC_FILE,
-# MODE (func or shift), OUT, REFERENCE, STEP, HANDOFF_NOTE (run and commit
-# named in the header).
+# One plain SDC a level and mode for the integrator. The committed SDC is
+# read twice: as sign-off reads it, so that at_mean_arrival picks its
+# reference registers on the built trees, and then in a child interpreter
+# whose SDC commands print themselves with their arguments evaluated.
+# STEP=verify reads the written file with the other mode set and fails
+# unless it gives the source's constraints line for line.
 
 source flow/stage.tcl
 

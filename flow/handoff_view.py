@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a view into the hand-off folder behind a comment that says what
-generated it, from which file of the build folder and for which run.
-
-    handoff_view.py SOURCE TARGET --generator TEXT --origin TEXT --note TEXT [--line TEXT ...]
-
-The comment syntax follows the target's suffix: Verilog and SPEF take //,
-LEF takes #, Liberty takes /* */. GDS has no comment syntax and is refused
-here; the make rule copies it as it is.
-"""
+"""Copy a view into the hand-off folder behind a comment naming its generator and run."""
 
 import argparse
 import os

@@ -131,8 +131,8 @@ SPEF a level for all corners (the kit's RC rules hold one model), a plain SDC
 for each mode and level generated from `constraints/` by
 `flow/handoff_sdc.tcl` and read back against the committed SDC, and the
 hold-buffer split by class, level and instance. It then reads the views back:
-GDS and LEF against the die, and OpenSTA on the views against sign-off's
-slack in each mode. Each view depends on its inputs and generator, so a
+GDS and LEF against the die, and OpenSTA on the views for the slack of each
+port group in each mode. Each view depends on its inputs and generator, so a
 second run does nothing; the full run takes about 8 minutes at
 `NUM_THREADS=4`. The run the views come from is named once, in
 `doc/handoff_run.txt`. `doc/integration.rst` gives the figures of that run
