@@ -249,6 +249,16 @@ start falls elsewhere in it, or its MFAS is not the previous one plus one. The
 beat that completes lock is written with column index 255, and the next beat
 with its own index.
 
+Lock is left at the beat that makes the second bad frame in a row bad, which is
+either that frame's expected start beat or a frame start elsewhere in it. The
+line side judges each beat in the line cycle after the one in which it is
+presented, and ``line_lock`` falls at the end of that cycle. The beat that ends
+lock is therefore written with its own column index, and so is a beat presented
+in the next line cycle. Every beat presented after ``line_lock`` has fallen is
+written with column index 255 until lock is reached again. In a stream without
+idle cycles the first beat written with 255 is the second beat after the one
+that ends lock.
+
 On the core side ``frame_track`` follows row, column and OMFI from the beats it
 reads. The first OMFI read (row 4) sets the reference. The port is aligned when
 the next two OMFI values each equal the previous one plus one, modulo 80.

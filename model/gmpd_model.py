@@ -232,6 +232,7 @@ def map_frames(slot_map: Sequence[Slot | None],
 class LineSide:
     def __init__(self) -> None:
         self.locked = False
+        self.falling = False
         self.beat = 0
         self.position = 0
         self.frame_mfas = 0
@@ -242,10 +243,13 @@ class LineSide:
 
     def lose_lock(self) -> None:
         self.locked = False
+        self.falling = True
         self.lock_losses += 1
 
     def column(self, sof: bool, mfas: int) -> int:
-        column = LOST
+        # Each beat is judged a line cycle after it is written, so the beat that ends lock and the
+        # beat after it still carry their own index.
+        column = self.position % BEATS_PER_ROW if self.locked or self.falling else LOST
         if self.locked:
             if self.position == 0:
                 start_good = sof and mfas == (self.frame_mfas + 1) % 256
@@ -259,20 +263,19 @@ class LineSide:
                 if self.previous_bad:
                     self.lose_lock()
                 self.frame_bad = True
-            if self.locked:
-                column = self.position % BEATS_PER_ROW
-                self.position = (self.position + 1) % BEATS_PER_FRAME
-        elif sof and self.last_start is not None:
-            last_beat, last_mfas = self.last_start
+        else:
+            self.falling = False
+            if sof and self.last_start is not None:
+                last_beat, last_mfas = self.last_start
 
-            # Lock takes effect from the beat after the frame start that completes it,
-            # so that beat is still written with index 255.
-            if self.beat - last_beat == BEATS_PER_FRAME and mfas == (last_mfas + 1) % 256:
-                self.locked = True
-                self.position = 1
-                self.frame_mfas = mfas
-                self.frame_bad = False
-                self.previous_bad = False
+                # Lock takes effect from the beat after the frame start that completes it.
+                if self.beat - last_beat == BEATS_PER_FRAME and mfas == (last_mfas + 1) % 256:
+                    self.locked = True
+                    self.position = 0
+                    self.frame_mfas = mfas
+                    self.frame_bad = False
+                    self.previous_bad = False
+        self.position = (self.position + 1) % BEATS_PER_FRAME
 
         if sof:
             self.last_start = (self.beat, mfas)

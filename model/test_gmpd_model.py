@@ -2,7 +2,7 @@ import random
 import unittest
 
 from model.gmpd_model import (
-    BEATS_PER_FRAME, FRAMES_PER_MULTIFRAME, LANES, PM, SLOTS, JcRecord, Slot,
+    BEATS_PER_FRAME, FRAMES_PER_MULTIFRAME, LANES, LOST, MFAS_LANE, PM, SLOTS, JcRecord, LineSide, Slot,
     crc5, crc8, demap, is_data, jc_bytes, jc_omfi, make_slot_map, map_frames,
     slot_at, tributary_slots)
 
@@ -263,6 +263,49 @@ class LockTest(unittest.TestCase):
         self.assertEqual(len(result.aligned_frames), 1)
         self.assertEqual(result.words, self.mapped.words)
         self.assertEqual(len(result.words[0]), 14650 * 16 * 190 // PM)
+
+    @staticmethod
+    def columns(beats):
+        line = LineSide()
+        return [line.column(sof, data[MFAS_LANE]) for sof, data in beats]
+
+    def test_loss_at_second_start_keeps_two_indices(self):
+        beats = self.late_starts(self.mapped.beats, [94], 20)
+        lost = 95 * BEATS_PER_FRAME + 9
+        beats[lost] = (True, beats[lost][1])
+        columns = self.columns(beats)
+        self.assertEqual(columns[lost - 1:lost + 3], [8, 9, 10, LOST])
+        self.assertEqual(columns.count(LOST) - self.columns(self.mapped.beats).count(LOST), 2 * BEATS_PER_FRAME - 10)
+
+    def test_loss_at_missing_start_keeps_two_indices(self):
+        beats = list(self.mapped.beats)
+        for frame in (94, 95):
+            start = frame * BEATS_PER_FRAME
+            beats[start] = (False, beats[start][1])
+        columns = self.columns(beats)
+        lost = 95 * BEATS_PER_FRAME
+        self.assertEqual(columns[lost - 1:lost + 3], [238, 0, 1, LOST])
+        self.assertEqual(columns[lost + 3:lost + 2 * BEATS_PER_FRAME].count(LOST), 2 * BEATS_PER_FRAME - 3)
+        self.assertEqual(columns[lost + 2 * BEATS_PER_FRAME + 1], 1)
+
+    def test_starts_one_beat_late_take_lock_at_once(self):
+        # the beat after the one that ends lock completes it again, and no beat carries 255
+        beats = list(self.mapped.beats)
+        for frame in (94, 95):
+            start = frame * BEATS_PER_FRAME
+            mfas = beats[start][1][MFAS_LANE]
+            beats[start] = (False, beats[start][1])
+            data = bytearray(beats[start + 1][1])
+            data[MFAS_LANE] = mfas
+            beats[start + 1] = (True, bytes(data))
+        columns = self.columns(beats)
+        lost = 95 * BEATS_PER_FRAME
+        self.assertEqual(columns[lost - 1:lost + 4], [238, 0, 1, 1, 2])
+        result = demap(beats, self.slot_map)
+        self.assertEqual(result.lock_losses, 2)
+        # lane 6 of beat 1 is slot 7, which tributary 0 holds
+        words = result.words[1]
+        self.assertEqual(words, self.mapped.words[1][:len(words)])
 
     def test_two_misplaced_starts_lose_lock(self):
         result = demap(self.late_starts(self.mapped.beats, [94, 95], 7), self.slot_map)
