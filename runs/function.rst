@@ -58,9 +58,10 @@ database.
 Third run
 ---------
 
-The second run's landing left five survivors at each level. The same draw was
-run again on commit f9d35bc (runs fn-mut-0, partition and top) and gave the same
-survivors. The bench then gained three checks:
+The last sign-off run left six survivors in the partition's draw and five in
+the top's. The same draws were run again on commit f9d35bc (runs fn-mut-0,
+partition and top) and left the same survivors. The bench then gained three
+checks:
 
 * ``model`` sets ``LOOP_KP`` and ``LOOP_KI`` to 0 and feed-forward gains that
   make the increments of its two tributaries exact and sensitive (tributary
@@ -215,3 +216,7 @@ Coverage of ``signoff run signoff/gmpd_top.toml --only design,bench,coverage``
 and of the partition's configuration (runs fn-cov-1) is in the testbench's
 coverage section. ``python3 -m unittest`` runs the model's 20 self-tests, and
 they pass.
+
+``make ci NUM_THREADS=4``, from an empty build folder outside the checkout (run
+fn-ci-1), passed every step in 13 minutes 12 seconds, of which the top's
+mutants took 413 s.
