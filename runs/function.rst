@@ -220,3 +220,7 @@ they pass.
 ``make ci NUM_THREADS=4``, from an empty build folder outside the checkout (run
 fn-ci-1), passed every step in 13 minutes 12 seconds, of which the top's
 mutants took 413 s.
+
+``signoff run --only gatesim -j 4`` at both levels on the synthesized and final
+netlists of run clean-4, whose RTL is the frozen RTL of this bench (runs
+fn-gate-1), passed 8 of 8 items at each level with the new checks.
