@@ -259,6 +259,12 @@ written with column index 255 until lock is reached again. In a stream without
 idle cycles the first beat written with 255 is the second beat after the one
 that ends lock.
 
+Lock can be regained on the beat right after the one that ends it, as when two
+frame starts in a row each come one beat late with their MFAS. That beat is
+judged before ``line_lock`` has fallen, so it completes lock with its old
+column index, and no beat is written with 255. The core side still loses
+alignment, because the column index no longer follows the previous one.
+
 On the core side ``frame_track`` follows row, column and OMFI from the beats it
 reads. The first OMFI read (row 4) sets the reference. The port is aligned when
 the next two OMFI values each equal the previous one plus one, modulo 80.
