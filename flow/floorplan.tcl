@@ -15,9 +15,9 @@ set margin 1.08
 set halo 1.08
 
 # Port buffers sit in strips along the west, east and south edges of the top,
-# and port 0 is flush with the north edge.
-# The strip width is a whole number of M4 and M5 pitches, so that partition
-# pins stay on the top's tracks.
+# and port 0 is flush with the north edge. A strip is a whole number of M4
+# and M5 pitches wide, so that partition pins stay on the top's tracks. The
+# partition's width was derived with strips of 3.264 um and is kept.
 set strip 3.264
 set top_margin 0.54
 
@@ -210,11 +210,22 @@ if {$level eq "gmpd_port"} {
   spread_pins $south south [expr {0.05 * $width}] [expr {0.95 * $width}]
 } else {
   # top outline
+  # The die is 2:1, holding the four partitions and the top's own cells and
+  # SRAMs at 52% of what is left. The top grows by about 9% from synthesis
+  # to the routed design in port buffers, tree, hold cells and taps (4,522 to
+  # 4,941 um2 on run clean-4), which the outline allows for. The west and
+  # east strips take what the width leaves beside the partitions.
   set partition [$db findMaster gmpd_port]
   set partition_width [microns [$partition getWidth]]
   set partition_height [microns [$partition getHeight]]
+  set growth 1.09
+  set core_needed [expr {4 * $partition_width * $partition_height + $growth * ($cell_area + $macro_area) / $utilization}]
+  set edge [expr {2 * $top_margin}]
+  set width [expr {(3 * $edge + sqrt($edge * $edge + 8 * $core_needed)) / 4}]
+  set strip [expr {max(round(($width - $partition_width) / 2 / 0.048) * 0.048, 2 * $top_margin)}]
   set width [expr {$partition_width + 2 * $strip}]
-  set height [snap_up [expr {2 * $width}] 2.16]
+  set height [expr {floor(2 * $width / 2.16) * 2.16}]
+  puts "floorplan: [format %.3f $width] x [format %.2f $height] um, strips [format %.3f $strip] um"
   initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
     -core_area [list $top_margin $top_margin [expr {$width - $top_margin}] [expr {$height - $top_margin}]]
   source $platform_dir/openRoad/make_tracks.tcl
@@ -226,8 +237,14 @@ if {$level eq "gmpd_port"} {
     [expr {$height - $top_margin - 2 * $partition_height}] R0 \
     [expr {$strip + $partition_height}] MX \
     $strip MX]
+  # The partitions keep a halo of one site and one row, against the SRAMs'
+  # 1.08 um, since the strips beside them are narrower than that and must
+  # still hold rows for the port buffers.
+  set partition_halo_x [ord::microns_to_dbu 0.216]
+  set partition_halo_y [ord::microns_to_dbu 0.27]
   foreach inst $ports {y orientation} $origins {
     place_fixed $inst $strip $y $orientation
+    odb::dbBox_create $inst $partition_halo_x $partition_halo_y $partition_halo_x $partition_halo_y
   }
   set region_low [expr {$strip + 2 * $partition_height}]
   set region_high [expr {$height - $top_margin - 2 * $partition_height}]

@@ -47,6 +47,29 @@ if {$step eq "global"} {
     create_blockage -max_density 50 -region [list [expr {$west - 6.0}] [ord::dbu_to_microns [$box yMin]] \
       $west [ord::dbu_to_microns [$box yMax]]]
   }
+  # The top's strips beside and below the partitions are about 1.2 um of
+  # row, wide enough for port buffers but not for a flip-flop. The placer had
+  # put 763 cells beside the partitions that the legalizer could not place
+  # within reach, and registers below port 3 that the clock tree reached
+  # 40 to 60 ps after the others, also when the strips were held to a tenth
+  # of their area. They are held to 1% during global placement.
+  if {$level eq "gmpd_top"} {
+    set core [$block getCoreArea]
+    set core_low [ord::dbu_to_microns [$core yMin]]
+    set lowest ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "gmpd_port"} continue
+      set box [$inst getBBox]
+      set low [ord::dbu_to_microns [$box yMin]]
+      set high [ord::dbu_to_microns [$box yMax]]
+      create_blockage -max_density 1 -region [list [ord::dbu_to_microns [$core xMin]] $low [ord::dbu_to_microns [$box xMin]] $high]
+      create_blockage -max_density 1 -region [list [ord::dbu_to_microns [$box xMax]] $low [ord::dbu_to_microns [$core xMax]] $high]
+      if {$lowest eq "" || $low < $lowest} {
+        set lowest $low
+      }
+    }
+    create_blockage -max_density 1 -region [list [ord::dbu_to_microns [$core xMin]] $core_low [ord::dbu_to_microns [$core xMax]] $lowest]
+  }
   global_placement -timing_driven -density 0.56
   foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
