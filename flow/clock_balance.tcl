@@ -32,12 +32,12 @@ proc clock_source_of {net {through_gates 1}} {
 # The mean of early and late rise arrival at the slow corner, as sign-off
 # takes it for port budgets. Arrivals are read as they stand, so the callers
 # bring timing up to date first.
-proc pin_latency {iterm} {
+proc pin_latency {iterm {corner slow}} {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set vertex [lindex [[get_pins $name] vertices] 0]
   dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
-    if {[dict exists $corners slow]} {
-      return [expr {[dict get $corners slow] * 1e12}]
+    if {[dict exists $corners $corner]} {
+      return [expr {[dict get $corners $corner] * 1e12}]
     }
   }
   return ""
@@ -69,7 +69,13 @@ proc clock_taps {} {
     # a macro or a gate must never hang behind another gate
     set source [clock_source_of $net 0]
     if {$source eq ""} continue
-    lappend taps [list $net $source $latency tree]
+    set kind tree
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set kind gates
+      }
+    }
+    lappend taps [list $net $source $latency $kind]
   }
   return $taps
 }
@@ -104,18 +110,14 @@ proc is_register {master} {
   return [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]
 }
 
-proc clock_gates {} {
-  set gates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend gates $inst
-    }
-  }
-  return $gates
+# mean latency of the registers of each clock port, or only of those on
+# the tree itself, off every clock gate
+proc register_mean_latency {{through_gates 1} {corner slow}} {
+  return [dict map {source entry} [register_latency_summary $through_gates $corner] {lindex $entry 0}]
 }
 
-# mean latency of the registers of each clock port
-proc register_mean_latency {} {
+# {source {mean count}} of the registers of each clock port
+proc register_latency_summary {{through_gates 1} {corner slow}} {
   sta::worst_slack_cmd max
   set sums {}
   set counts {}
@@ -123,44 +125,15 @@ proc register_mean_latency {} {
     if {![is_register [$inst getMaster]]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set source [clock_source_of [$clock_pin getNet]]
-    set latency [pin_latency $clock_pin]
+    set source [clock_source_of [$clock_pin getNet] $through_gates]
+    set latency [pin_latency $clock_pin $corner]
     if {$source eq "" || $latency eq ""} continue
     dict incr counts $source
     dict set sums $source [expr {([dict exists $sums $source] ? [dict get $sums $source] : 0.0) + $latency}]
   }
-  set means {}
+  set summary {}
   dict for {source count} $counts {
-    dict set means $source [expr {[dict get $sums $source] / $count}]
+    dict set summary $source [list [expr {[dict get $sums $source] / $count}] $count]
   }
-  return $means
-}
-
-# mean latency of the registers behind one clock gate, through its buffers
-proc gated_mean_latency {gate} {
-  sta::worst_slack_cmd max
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  set sum 0.0
-  set count 0
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[is_register $master]} {
-        set latency [pin_latency $iterm]
-        if {$latency eq ""} continue
-        set sum [expr {$sum + $latency}]
-        incr count
-      } elseif {[string match BUF* [$master getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  if {$count == 0} {
-    return 0.0
-  }
-  return [expr {$sum / $count}]
+  return $summary
 }

@@ -40,19 +40,23 @@ foreach inst [$block getInsts] {
 # The tree gets no non-default rule, since repair_timing after it stops with
 # ODB-0445 on nets that carry one.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The clock gates are the builder's macro sinks. Clustered at its default
+# diameter of 67 um, one leaf fed gates at both ends of the partition, and
+# the long leaves came out 30 to 60 ps later on the routed wire than the tree
+# builder had balanced them (run clean-4).
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
   -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 write_stage 5_cts_tree
 
-# macros, partitions and gated branches placed on the tree by latency
+# macros and partitions placed on the tree by latency
 # The macros join the tree net whose arrival is nearest to 60 ps ahead of the
 # registers' mean, so that the launching flops' clock-to-output covers the
-# macros' hold time. A partition joins the net that brings its registers to
-# the top's mean. A clock gate whose registers arrive later than the mean
-# by more than 20 ps is moved up the tree by that much. The tree builder
-# balances the gated branches to within that on the partition, so the move
-# is a guard.
+# macros' hold time, but never a net that feeds a clock gate, since the
+# macros' buffers and their wire made the gates on that net late (the gates
+# of tributaries 1, 3 and 5 on run clean-4). A partition joins the net that
+# brings its registers to the top's mean.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -61,26 +65,16 @@ estimate_parasitics -placement
 source flow/clock_balance.tcl
 source flow/hold_delays.tcl
 set taps [clock_taps]
-set register_means [register_mean_latency]
-puts "cts: register mean latency $register_means"
+set register_means [register_mean_latency 0]
+puts "cts: register mean latency on the tree $register_means"
 
-set moves {}
-foreach gate [clock_gates] {
-  set clock_pin [$gate findITerm CLK]
-  set source [clock_source_of [$clock_pin getNet]]
-  if {![dict exists $register_means $source]} continue
-  set late [expr {[gated_mean_latency $gate] - [dict get $register_means $source]}]
-  if {$late > 20.0} {
-    lappend moves [list $gate $source [expr {[pin_latency $clock_pin] - $late}] $late]
-  }
-}
 # A partition's core clock pin leads its own registers by their mean
 # latency, which its routed run has written.
 set partition_latency 0.0
 set macros_on_tap {}
 if {$level eq "gmpd_top"} {
   set latency_file [open $partition_build/reports/register_latency.txt]
-  set partition_latency [dict get [read $latency_file] core_clk]
+  set partition_latency [dict get [read $latency_file] core_clk slow]
   close $latency_file
 }
 set partition_pins {}
@@ -93,7 +87,7 @@ foreach entry $macro_clocks {
   }
   # 25 ps for the macros' own buffer
   set target [expr {[dict get $register_means $source] - 60.0 - 25.0}]
-  set net [nearest_tap $taps $source $target [$iterm getAvgXY] 1]
+  set net [nearest_tap [lsearch -all -inline -not -index 3 $taps gates] $source $target [$iterm getAvgXY] 1]
   $iterm connect $net
   dict lappend macros_on_tap [list [$net getName] [[$iterm getInst] getName]] $iterm
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName], target $target ps"
@@ -103,10 +97,15 @@ foreach entry $macro_clocks {
 # A partition's registers lie about 300 ps behind its core_clk pin, longer
 # than the top's whole tree, so each pin is fed from the clock port by a
 # buffer of its own, and the top's tree is then delayed at its root until its
-# registers' mean meets the partitions'. The buffers stand midway between the
-# partitions at their pins' x, so that ports 1 and 2 are reached over a few
-# um and ports 0 and 3 over the neighbouring partition. Hung on the root net
-# itself, the four long routes slowed that net to 280 ps.
+# registers' mean meets the partitions'. The buffers of ports 0 and 3 stand
+# at the edge of the top region nearest their pins, which they reach over the
+# neighbouring partition, and those of ports 1 and 2, whose pins lie on the
+# region's edges, at the far edge, so that every feed has about one partition
+# height of wire. From one spot midway between the partitions, ports 0 and 3
+# had been fed over 97 um at 76 and 72 ps of slew at TT (run clean-2), and
+# buffers beside the pins of ports 1 and 2 left them 20 ps ahead at global
+# route (a trial on run clean-4's partition). Delay buffers ahead of them
+# came out 40 ps each there against 17 ps on the placement's estimate.
 if {[llength $partition_pins] > 0} {
   set port_net [[$block findBTerm core_clk] getNet]
   set tree_loads {}
@@ -115,16 +114,23 @@ if {[llength $partition_pins] > 0} {
       lappend tree_loads [get_pins [iterm_name $iterm]]
     }
   }
-  set x 0
-  set y 0
+  set edges {}
+  foreach iterm $partition_pins {
+    set box [[$iterm getInst] getBBox]
+    lappend edges [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+  }
+  set edges [lsort -real -index 0 $edges]
+  set region_low [lindex $edges 1 1]
+  set region_high [lindex $edges 2 0]
   foreach iterm $partition_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  set count [llength $partition_pins]
-  set location [list [expr {[ord::dbu_to_microns [expr {$x / $count}]] - 4.0}] [ord::dbu_to_microns [expr {$y / $count}]]]
-  foreach iterm $partition_pins {
+    set pin_y [ord::dbu_to_microns $pin_y]
+    set above [expr {$pin_y > ($region_low + $region_high) / 2}]
+    if {abs($pin_y - $region_high) < 1.0 || abs($pin_y - $region_low) < 1.0} {
+      set above [expr {!$above}]
+    }
+    set y [expr {$above ? $region_high - 2.0 : $region_low + 2.0}]
+    set location [list [ord::dbu_to_microns $pin_x] $y]
     $iterm connect $port_net
     estimate_parasitics -placement
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [iterm_name $iterm]] \
@@ -184,24 +190,18 @@ dict for {key iterms} $macros_on_tap {
   puts "cts: $count clock pins of $inst_name on tap $net_name behind their own buffer"
 }
 
-foreach move $moves {
-  lassign $move gate source target late
-  set clock_pin [$gate findITerm CLK]
-  set net [nearest_tap $taps $source $target [$clock_pin getAvgXY]]
-  $clock_pin disconnect
-  $clock_pin connect $net
-  puts "cts: gate [$gate getName] late by [format %.1f $late] ps, now on [$net getName]"
-}
+# The gated branches are left as the tree builder balanced them. Moving
+# gates to other taps, and delay buffers ahead of them, were tried on the
+# placement's estimate and came out 30 to 80 ps off at global route, worse
+# than the builder's own balance (trials on run clean-4's placement).
 estimate_parasitics -placement
-puts "cts: register mean latency [register_mean_latency]"
+puts "cts: register mean latency [register_mean_latency], on the tree [register_mean_latency 0]"
 
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again with the tree in place.
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-set_derates
-set_dont_use [get_lib_cells $dont_use_cells]
 estimate_parasitics -placement
+hold_offsets
+set_dont_use [get_lib_cells $dont_use_cells]
 
 # setup, then hold with the hold buffers
 # The platform bars the HB delay cells with every other xp cell; they are

@@ -40,10 +40,12 @@ if {$step eq "global"} {
   global_route -end_incremental -congestion_report_file $build/reports/5_grt_congestion_design.rpt
 
   estimate_parasitics -global_routing
+  source flow/hold_delays.tcl
+  hold_offsets
+  set_dont_use [get_lib_cells $dont_use_cells]
   repair_timing -setup -repair_tns 100 -skip_last_gasp
   set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
   unset_dont_use $hold_cells
-  source flow/hold_delays.tcl
   set delay_cells [pin_delays [fifo_write_pins] 3 global_routing]
   repair_timing -hold -hold_margin 8 -max_buffer_percent 20
   incr delay_cells [pin_delays [hold_miss_pins] 3 global_routing]
