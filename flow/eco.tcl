@@ -39,6 +39,8 @@ write_stage 5_eco_renamed
 extract $build/5_eco_renamed.odb
 source flow/stage_report.tcl
 stage_report 5_eco_before
+source flow/hold_delays.tcl
+hold_offsets
 
 # The routed design's last setup and hold misses are repaired in place. Only
 # new and resized cells move, and only their nets are routed again. A second
@@ -46,7 +48,6 @@ stage_report 5_eco_before
 # that the first round's routing left: on the top's run top-route-3 the one
 # round read +9.0 ps of APB hold before it and -2.1 ps after its own routing,
 # and the partition of run clean-1 kept 0.2 ps of core hold.
-source flow/hold_delays.tcl
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 set typical [sta::find_scene typical]
 
@@ -93,24 +94,70 @@ proc sink_groups {pins span} {
       lappend groups [list [list $x $y $x $y] [list $pin]]
     }
   }
-  return [lmap group $groups {lindex $group 1}]
+  return [lmap group $groups {
+    lassign [lindex $group 0] x0 y0 x1 y1
+    list [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] [lindex $group 1]
+  }]
 }
 
-# endpoints under 2 ps of hold slack at any corner, pins over their slew
-# limit, and clock pins over 55 ps at the typical corner
-proc eco_misses {} {
-  set hold [llength [find_timing_paths -path_delay min -slack_max 2.0 \
-    -group_path_count 100000 -endpoint_path_count 1]]
-  set clock_pins 0
-  dict for {net_name pins} [slow_clock_pins] {
-    incr clock_pins [llength $pins]
+# Sign-off holds clock-pin slew to 60 ps at the typical corner. A leaf whose
+# sinks read over 55 ps is sized up, and a leaf already at the largest clock
+# buffer is split: each group of its slow sinks within 20 um gets a copy of
+# the leaf's buffer at the group's centre, on the leaf's own input net, so
+# that the sinks keep the tree's depth. A buffer in series ahead of slow
+# sinks had added up to 55 ps to 26 of the partition's sinks (run clean-2).
+# The nets whose sinks moved are returned for routing again.
+proc repair_clock_slew {slow} {
+  global block
+  set db [ord::get_db]
+  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  set rerouted {}
+  dict for {net_name pins} $slow {
+    set net [$block findNet $net_name]
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    set size [lsearch $sizes $master]
+    if {$size >= 0 && $size < [llength $sizes] - 1} {
+      $driver swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
+      puts "eco: leaf $net_name with [llength $pins] clock pins over 55 ps, $master sized up"
+      continue
+    }
+    if {![string match BUF* $master]} {
+      puts "eco: leaf $net_name with [llength $pins] clock pins over 55 ps is driven by $master and left"
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    foreach group [sink_groups $pins 20.0] {
+      lassign $group centre members
+      set index [incr ::clock_splits]
+      set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$index]
+      set branch [odb::dbNet_create $block clock_split_net_$index]
+      $branch setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $branch
+      foreach pin $members {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      lassign $centre x y
+      $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $copy setPlacementStatus PLACED
+      puts "eco: [llength $members] clock pins of $net_name over 55 ps on a copy of $master"
+    }
+    lappend rerouted $net
   }
-  return [list $hold [sta::max_slew_violation_count] $clock_pins]
+  return $rerouted
 }
 
+set ::clock_splits 0
 for {set round 1} {$round <= 2} {incr round} {
+  set slow [slow_clock_pins]
   if {$round == 2} {
-    lassign [eco_misses] hold_misses slew_misses clock_misses
+    set hold_misses [llength [find_timing_paths -path_delay min -slack_max 2.0 \
+      -group_path_count 100000 -endpoint_path_count 1]]
+    set slew_misses [sta::max_slew_violation_count]
+    set clock_misses [llength [concat {*}[dict values $slow]]]
     puts "eco: after round 1, $hold_misses endpoints under 2 ps of hold slack, $slew_misses pins over their slew limit, $clock_misses clock pins over 55 ps"
     if {$hold_misses == 0 && $slew_misses == 0 && $clock_misses == 0} break
   }
@@ -120,47 +167,6 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   global_route -start_incremental
 
-  # APB inputs behind a delay cell each
-  # Sign-off times the APB inputs' hold against a register near the clock's
-  # mean arrival at FF alone, which can lie 60 ps ahead of the register that
-  # this session, with every corner loaded, takes for the reference, so the
-  # resizer saw no miss where sign-off read -8.2 ps. The APB inputs have
-  # about 1.4 ns of setup slack, so each port buffer's loads get an HB4xp67
-  # (about 35 ps at FF). This comes ahead of the slew repair, which must see
-  # the new cells' loads: placed after it, one drove 29.3 fF at 709 ps of
-  # slew (run top-route-3).
-  # The top's scan inputs of chains 0 to 7 get the same. Their budgets count
-  # from the top's own registers here, but flat over both levels from the
-  # mean of every core register, which lay earlier on run clean-3, where
-  # scan_in[6] then missed hold at SS by 6.7 ps into a top scan flop's SI
-  # (own check flat_timing, the only flat hold miss). They are bound to 5 ns
-  # in func and run at the shift clock in shift, so setup has room.
-  if {$level eq "gmpd_top" && $round == 1} {
-    unset_dont_use $hold_cells
-    foreach bterm [$block getBTerms] {
-      if {[$bterm getIoType] ne "INPUT" || ![regexp {^(apb_p(sel|enable|write|addr|wdata)|scan_in\[[0-7]\]$)} [$bterm getName]]} continue
-      set port_buffer ""
-      foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          set port_buffer [$iterm getInst]
-        }
-      }
-      if {$port_buffer eq ""} continue
-      set loads {}
-      foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [get_pins [iterm_name $iterm]]
-        }
-      }
-      if {[llength $loads] == 0} continue
-      lassign [$port_buffer getLocation] x y
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $loads \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name apb_hold -net_name apb_hold_net
-    }
-    set_dont_use $hold_cells
-  }
-
   # slew on the extracted wires
   # Sign-off, on its own extraction, read 331 ps on a net that this repair
   # had left under 304 ps (the partition of run clean-1, limit 320 ps), so
@@ -168,39 +174,13 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_design -slew_margin 15 -cap_margin 15
 
   # clock pins over the typical slew limit
-  # Sign-off holds clock-pin slew to 60 ps at the typical corner. A sink far
-  # from its leaf buffer can miss it on the routed wire alone, so the sinks
-  # over 55 ps get a buffer beside them, one for each group of sinks within
-  # 20 um of each other. One buffer for all of a leaf's slow sinks had driven
-  # eight sinks over 82 um at 68 ps (the top of run clean-2). The partitions'
-  # clock pins get none: sign-off reads their slew through the partition's
-  # views, and a buffer ahead of two of them, legalized 50 um from its pin
-  # outside the partition, had delayed ports 0 and 3 against the top's
-  # balance (run clean-2).
-  dict for {net_name pins} [slow_clock_pins] {
-    foreach group [sink_groups $pins 20.0] {
-      set x 0.0
-      set y 0.0
-      foreach pin $group {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-        set x [expr {$x + [ord::dbu_to_microns $pin_x]}]
-        set y [expr {$y + [ord::dbu_to_microns $pin_y]}]
-      }
-      set count [llength $group]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $group \
-        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-        -buffer_name clock_slew -net_name clock_slew_net
-      puts "eco: $count clock pins of $net_name over 55 ps at typical, behind their own buffer"
-    }
-  }
+  set rerouted [repair_clock_slew $slow]
 
   # Port budgets count from a register near the clock's mean arrival, which
   # the new buffers move, so the constraints are read again. Read only at the
   # start, they left the top's APB inputs 24 ps short of hold at FF against a
   # register that the step had delayed.
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  set_derates
+  hold_offsets
 
   # The setup repair is capped, because at the top the misses that remain lie
   # on partition pins that it cannot change, and uncapped it ran on for an
@@ -234,14 +214,17 @@ for {set round 1} {$round <= 2} {incr round} {
       $inst setPlacementStatus PLACED
     }
   }
-  if {[llength $changed] > 0} {
-    foreach inst $changed {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend rerouted $net
       }
+    }
+  }
+  foreach net [lsort -unique $rerouted] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion_$round.rpt
@@ -259,8 +242,15 @@ for {set round 1} {$round <= 2} {incr round} {
   stage_report 5_eco
 }
 
-# mean register latency, which the top's tree allows for
+# mean register latency at SS and FF and the register count, which the
+# top's tree and hold references allow for
 source flow/clock_balance.tcl
+set fast_means [register_mean_latency 1 fast]
+set summary {}
+dict for {source entry} [register_latency_summary] {
+  lassign $entry mean count
+  dict set summary $source [list slow $mean fast [dict get $fast_means $source] count $count]
+}
 set latency_file [open $build/reports/register_latency.txt w]
-puts $latency_file [register_mean_latency]
+puts $latency_file $summary
 close $latency_file

@@ -78,3 +78,51 @@ proc hold_miss_pins {} {
   }
   return $pins
 }
+
+# hold references
+# Sign-off times an input's hold at FF against the register nearest its
+# level's mean arrival at FF alone, the flat check against the mean of every
+# level's registers, and the top's line inputs against the clock pin, since
+# the top has no line register. With several corners loaded, the constraints
+# here pick the register nearest the mean at every corner, which can lie up
+# to 60 ps later at FF. The gap to the earliest of those references goes into
+# ::hold_offset, which the constraints take off the inputs' minimum delay, so
+# that hold repair meets every reference. The constraints are read again
+# with it.
+proc hold_offsets {} {
+  global level partition_build
+  array unset ::hold_offset
+  set partitions {}
+  if {$level eq "gmpd_top"} {
+    set latency_file [open $partition_build/reports/register_latency.txt]
+    set partitions [read $latency_file]
+    close $latency_file
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    lassign [::clock_arrival::measure $name] found pins means
+    if {![dict exists $means fast]} continue
+    set reference [lindex [at_mean_arrival $name] end]
+    set chosen [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] $name fast]
+    set level_mean [dict get $means fast]
+    set earliest $level_mean
+    if {[dict exists $partitions $name]} {
+      set count [dict size $pins]
+      set sum [expr {$count * $level_mean}]
+      set inside [expr {[dict get $partitions $name fast] * 1e-12}]
+      set registers [dict get $partitions $name count]
+      foreach pin [get_pins -quiet u_port*/$name] {
+        set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $name fast]
+        set sum [expr {$sum + $registers * ($arrival + $inside)}]
+        incr count $registers
+      }
+      set earliest [expr {min($earliest, $sum / $count)}]
+    }
+    set ::hold_offset($name) [expr {max(0.0, [sta::time_sta_ui [expr {$chosen - $earliest}]])}]
+    puts [format "hold: %s inputs against %.1f ps at FF, %.1f ps ahead of the reference register" \
+      $name [sta::time_sta_ui $earliest] $::hold_offset($name)]
+  }
+  uplevel #0 {read_sdc $::env(SDC_FILE)}
+  set_propagated_clock [all_clocks]
+  set_derates
+}
