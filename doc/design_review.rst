@@ -136,6 +136,52 @@ are named by their ``+test`` argument.
        at its own edge (implementation plan, Top and Partition ports).
      - Top-level timing of the interface buses of all four ports, and the
        project's flat timing across the hierarchy.
+   * - R11
+     - Below a shared root of about 40 ps each sink has about 450 ps of its own
+       path. A port 0 register at 490 ps and a top register at 415 ps are 75 ps
+       apart on nominal arrivals but 116 ps apart with the launch derated late
+       and the capture early.
+     - minor
+     - Skew is the spread of late arrivals at SS with the 5% derate, over
+       registers. The spread of late against early arrival is reported beside
+       it and judged by sign-off's setup and hold (implementation plan, Core
+       clock).
+     - Own check ``clock_tree`` at SS and FF in both modes, which reports both
+       figures and each instance's window, and flat timing at both corners
+       (run clean-5).
+   * - R12
+     - Macros hung about 60 ps ahead of the registers for macro hold would add
+       60 ps to any skew that counted them.
+     - minor
+     - Macro clock pins are a group of their own, reported as their offset
+       from the registers' mean and not counted in the register skew.
+     - The ``clock_tree`` check's macro offset at SS and FF, and macro hold at
+       FF in sign-off (run clean-5).
+   * - R13
+     - A partition 150 µm wide leaves a top region of about 30 µm (5,100 µm²),
+       which the top's own 4,941 µm² would fill to 77 to 87%.
+     - serious
+     - The partition keeps its width. The top's outline is derived from the
+       areas at 52% of its free core, which makes the region about 49 µm tall
+       and the strips about 2 µm. The strips keep rows for the port buffers
+       (a partition halo of one site and one row) and are held nearly empty
+       during global placement (implementation plan, Outline).
+     - The top's placement at the new outline, legal, with no global-route
+       overflow, and the own check ``level_area`` for utilization, channels
+       and the 2:1 outline (run clean-5).
+   * - R14
+     - The top's line budgets count from its clock pin, since it has no line
+       register. A hold repair against register means alone would take the
+       partitions' line registers, about 63 ps later at FF, and leave the
+       line bits short of hold in the top's sign-off.
+     - serious
+     - Each input is repaired against the earliest reference that a check uses
+       for it: the level's register mean at FF, the mean of every level's
+       registers, and the clock pin for the top's line ports. The flow puts
+       the gap to the register it constrains from into the inputs' minimum
+       delay, and the delay cells on the APB and scan inputs are gone.
+     - Top sign-off hold at FF and flat hold at FF and SS without those delay
+       cells (run clean-5).
    * - C1
      - After a line outage the phase error no longer matches the buffer fill.
        A tributary holds 12 words when its line is reset for 1 µs. About 78

@@ -58,7 +58,8 @@ hold-buffers:
 
 # Each script must fail once on a bad input, with the message that names it:
 # flat timing on a missing SPEF, the clock trees against a 1 ps target, the
-# area check on a database without a block, and the hold-buffer count on a
+# area check on a database without a block and against a 1.5 to 1 outline,
+# and the hold-buffer count on a
 # netlist whose hold cells have been renamed and swapped for plain buffers.
 FAULT_DIR := $(CHECK_REPORTS)/fault
 
@@ -80,6 +81,10 @@ scripts-fault:
 	  > $(FAULT_DIR)/level_area.txt 2>&1; then \
 	  echo "level_area.tcl passed an empty database"; exit 1; fi
 	grep '^ERROR input: .* holds no block gmpd_port' $(FAULT_DIR)/level_area.txt
+	if PORT_DATABASE=$(FINAL_PORT_DATABASE) TOP_DATABASE=$(FINAL_TOP_DATABASE) OUTLINE_RATIO=1.5 $(OPENROAD_REPORT) scripts/level_area.tcl \
+	  > $(FAULT_DIR)/level_area_outline.txt 2>&1; then \
+	  echo "level_area.tcl passed a 1.5 to 1 outline"; exit 1; fi
+	grep '^MISS outline' $(FAULT_DIR)/level_area_outline.txt
 	sed -E 's/\<hold([0-9]+)\>/delay\1/g; s/\<HB[0-9]xp67_ASAP7_75t_/BUFx2_ASAP7_75t_/g' $(FINAL_PORT_NETLIST) > $(FAULT_DIR)/gmpd_port.v
 	sed -E 's/\<hold([0-9]+)\>/delay\1/g; s/\<HB[0-9]xp67_ASAP7_75t_/BUFx2_ASAP7_75t_/g' $(FINAL_TOP_NETLIST) > $(FAULT_DIR)/gmpd_top.v
 	if SIGNOFF_CORNER=fast PORT_NETLIST=$(FAULT_DIR)/gmpd_port.v TOP_NETLIST=$(FAULT_DIR)/gmpd_top.v \

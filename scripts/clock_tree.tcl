@@ -59,17 +59,24 @@ foreach {clock limit} $limits {
   }
 
   set registers {}
+  set earliest {}
+  set instances {}
   set macros {}
   set missing {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     set reference [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $reference] || $reference in $macro_masters} continue
     set arrival [latest_arrival $pin]
-    if {$arrival eq ""} {
+    set early [get_property $pin arrival_min_rise]
+    if {$arrival eq "" || ![string is double -strict $early] || abs($early) > 1e6} {
       lappend missing [get_full_name $pin]
       continue
     }
     lappend registers $arrival
+    lappend earliest $early
+    set instance top
+    regexp {^(u_port[0-9])/} [get_full_name $pin] -> instance
+    dict lappend instances $instance $arrival
   }
   foreach entry $macro_pins {
     lassign $entry pin clocks
@@ -102,6 +109,18 @@ foreach {clock limit} $limits {
   if {[llength $macros]} {
     puts [format "FIGURE clock_macro_offset_ps:%s %s %s %.1f" $clock $mode $corner \
       [expr {[mean $macros] - [mean $registers]}]]
+  }
+
+  # Beside the skew on late arrivals: the latest late arrival against the
+  # earliest early one, and each instance's own window.
+  puts [format "FIGURE clock_late_early_spread_ps:%s %s %s %.1f" $clock $mode $corner \
+    [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$earliest]}]]
+  if {[dict size $instances] > 1} {
+    foreach instance [lsort [dict keys $instances]] {
+      set arrivals [dict get $instances $instance]
+      puts [format "instance %s %s %s %s: %d registers, %.1f to %.1f ps, mean %.1f" $clock $mode $corner $instance \
+        [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+    }
   }
   if {$insertion > $insertion_limit} {
     puts [format "MISS %s insertion: %.1f ps over the specification's %s ps" $clock $insertion $insertion_limit]

@@ -3,8 +3,9 @@ set utilization_target 52.0
 set utilization_tolerance 4.0
 set channel_limit 12.0
 set slvt_limit 32.0
+set outline_ratio 2.0
 foreach {variable name} {UTILIZATION_TARGET utilization_target UTILIZATION_TOLERANCE utilization_tolerance
-                         CHANNEL_LIMIT channel_limit SLVT_LIMIT slvt_limit} {
+                         CHANNEL_LIMIT channel_limit SLVT_LIMIT slvt_limit OUTLINE_RATIO outline_ratio} {
   if {[info exists ::env($variable)]} {
     set $name $::env($variable)
   }
@@ -160,6 +161,12 @@ foreach {name width} $channels {
 }
 puts [format "FIGURE widest_channel_um %.2f" $widest]
 report "channels" [expr {$widest <= $channel_limit}] [format "widest %.2f um, %s (at most %.0f)" $widest $where $channel_limit]
+
+# outline of the top, 2:1 within 1%
+set ratio [expr {double([$die dy]) / [$die dx]}]
+puts [format "FIGURE die_ratio %.4f" $ratio]
+report "outline" [expr {abs($ratio / $outline_ratio - 1.0) <= 0.01}] \
+  [format "die %.3f x %.3f um, %.4f to 1 (%.1f to 1 within 1%%)" [microns $top [$die dx]] [microns $top [$die dy]] $ratio $outline_ratio]
 
 # SLVT share over the five instances
 set cells [expr {4 * [dict get $port_survey count] + [dict get $top_survey count]}]
