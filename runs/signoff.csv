@@ -1,35 +1,35 @@
 name,figure,value
-gmpd_port,bench_cycles,117210
+gmpd_port,bench_cycles,122430
 gmpd_port,bench_port_gbps,60.2
 gmpd_port,bench_window_end_ns,76857
 gmpd_port,bench_window_start_ns,67314
-gmpd_port,cell_area_um2,4762.7
+gmpd_port,cell_area_um2,4743.5
 gmpd_port,core_area_um2,10645
 gmpd_port,die_area_um2,11138
 gmpd_port,excepted_endpoints,84
 gmpd_port,exceptions,8
-gmpd_port,hold_slack_ns,0.005387
+gmpd_port,hold_slack_ns,0.004858
 gmpd_port,max_delays_ns,0.9542
 gmpd_port,period_ns,0.9542
-gmpd_port,power_mw,43.787
-gmpd_port,setup_slack_ns,0.006443
+gmpd_port,power_mw,43.794
+gmpd_port,setup_slack_ns,0.005395
 gmpd_port,synth_cells,39606
 gmpd_port,timed_endpoints,18378
-gmpd_port,wire_length_um,236140
-gmpd_top,bench_cycles,117210
+gmpd_port,wire_length_um,235620
+gmpd_top,bench_cycles,122430
 gmpd_top,bench_port_gbps,60.2
 gmpd_top,bench_window_end_ns,76857
 gmpd_top,bench_window_start_ns,67314
-gmpd_top,cell_area_um2,3697.33
-gmpd_top,core_area_um2,55936
-gmpd_top,die_area_um2,56496
+gmpd_top,cell_area_um2,3676.1
+gmpd_top,core_area_um2,53684
+gmpd_top,die_area_um2,54228
 gmpd_top,excepted_endpoints,1038
 gmpd_top,exceptions,17
-gmpd_top,hold_slack_ns,0.005885
+gmpd_top,hold_slack_ns,0.009134
 gmpd_top,max_delays_ns,5.9542
 gmpd_top,period_ns,0.9542
-gmpd_top,power_mw,193.49
-gmpd_top,setup_slack_ns,0.0231
+gmpd_top,power_mw,193.32
+gmpd_top,setup_slack_ns,0.019486
 gmpd_top,synth_cells,28338
 gmpd_top,timed_endpoints,12558
-gmpd_top,wire_length_um,190319
+gmpd_top,wire_length_um,183200
