@@ -62,7 +62,7 @@ Views
      - ``flow/handoff_sdc.tcl`` from ``constraints/gmpd_port.sdc``
      - |run|, |commit|
    * - ``gmpd_top/gmpd_top.lef``
-     - top abstract: die 167.664 x 336.96 µm, 1,205 signal pins on M4 (west,
+     - top abstract: die 165.168 x 328.32 µm, 1,205 signal pins on M4 (west,
        east) and M5 (south), VDD and VSS straps on M9
      - ``flow/final.tcl`` (``write_abstract_lef``), copied by
        ``flow/handoff_view.py``
@@ -150,8 +150,7 @@ Times are in ps and capacitances in fF, the units of the kit's Liberty. The
 reference register is the one nearest the mean arrival at SS, TT and FF
 together; sign-off, one corner a session, picks one a corner. Each SDC names
 its register and its offsets from the means in a comment (on run |run| at
-most 0.3 ps for ``core_clk`` and ``line_clk``, and 2.3 ps for ``apb_clk`` at
-SS).
+most 0.2 ps for every clock).
 
 Checks
 ------
@@ -168,4 +167,4 @@ Checks
   integration notes quote. These are reports for integration, and no figure
   in them is held to sign-off's.
 - ``hold_buffers.txt`` is written only when the check's verdict is PASS; its
-  class totals are those of the run's own check (569.9 µm², 2.51%).
+  class totals are those of the run's own check (479.9 µm², 2.12%).

@@ -3,7 +3,7 @@
 Ennadai-GMPD integration notes
 ==============================
 
-``gmpd_top`` is a hard block of 167.664 x 336.96 µm (56,496 µm²) in ASAP7. It
+``gmpd_top`` is a hard block of 165.168 x 328.32 µm (54,228 µm²) in ASAP7. It
 takes four deframed ODU4 streams from the coherent DSPs on its west edge and
 hands their ODU2 tributaries to the ODU switch on its east edge; APB and scan
 enter on the south edge. Inside, four copies of the hardened partition
@@ -34,30 +34,30 @@ the die edge.
      - pins (y on the west and east edges, x on the south edge)
    * - west
      - M4
-     - ``line0_`` 275.86 to 331.27 (``line0_clk`` at 331.25), ``line1_``
-       206.74 to 262.15, ``core_clk`` 155.66, ``core_rst_n`` 183.98,
-       ``line2_`` 77.57 to 132.98, ``line3_`` 8.45 to 63.86
+     - ``line0_`` 267.23 to 322.62 (``line0_clk`` at 322.62), ``line1_``
+       198.11 to 253.50, ``core_clk`` 152.56, ``core_rst_n`` 177.23,
+       ``line2_`` 76.33 to 131.72, ``line3_`` 7.21 to 62.60
    * - east
      - M4
-     - ``sw0_`` 268.61 to 335.11, ``sw1_`` 199.49 to 265.99, ``sw2_`` 73.73
-       to 140.23, ``sw3_`` 4.61 to 71.11
+     - ``sw0_`` 259.98 to 326.46, ``sw1_`` 190.86 to 257.34, ``sw2_`` 72.49
+       to 138.97, ``sw3_`` 3.37 to 69.85
    * - south
      - M5
-     - ``apb_`` 9.07 to 121.90 (``apb_clk`` at 9.07, ``apb_rst_n`` at
-       121.87), ``scan_en`` 123.26, ``scan_in[12:0]`` 124.61 to 140.95,
-       ``scan_out[12:0]`` 142.27 to 158.62
+     - ``apb_`` 8.94 to 120.06 (``apb_clk`` at 8.94, ``apb_rst_n`` at
+       120.06), ``scan_en`` 121.40, ``scan_in[12:0]`` 122.75 to 138.83,
+       ``scan_out[12:0]`` 140.17 to 156.25
    * - north
      -
      - none
    * - supply
      - M9
-     - ``VSS`` and ``VDD`` straps over the whole height (y = 0.53 to 336.43),
-       16 each, 1.6 µm wide at a 10.8 µm pitch, ``VSS`` from x = 1.74,
+     - ``VSS`` and ``VDD`` straps over the whole height (y = 0.53 to 327.79),
+       15 each, 1.6 µm wide at a 10.8 µm pitch, ``VSS`` from x = 1.74,
        ``VDD`` from x = 3.74
 
-The partitions are 161.136 x 69.12 µm at x = 3.264: ``u_port0`` R0 at y =
-267.312, ``u_port1`` R0 at 198.192, ``u_port2`` MX at 72.408, ``u_port3`` MX
-at 3.288; the top region is y = 141.53 to 198.19. The LEF obstructs M1 to M9.
+The partitions are 161.136 x 69.12 µm at x = 2.016: ``u_port0`` R0 at y =
+258.672, ``u_port1`` R0 at 189.552, ``u_port2`` MX at 71.16, ``u_port3`` MX
+at 2.04; the top region is y = 140.28 to 189.55. The LEF obstructs M1 to M9.
 
 Clocks
 ------
@@ -73,26 +73,28 @@ Clocks
    * - ``core_clk``
      - 954.2 / 10,000
      - 28.6 / 300
-     - top registers 436.5 / 324.9 / 263.8; partition registers 291.3 / 213.7
-       / 170.0 after the partition's pin
-     - 566.7 / 361.5 (595); skew 171.5 / 123.2 (100): **open**
+     - top registers 412.7 / 303.6 / 244.6; partition registers 266.3 / 194.3
+       / 154.2 after the partition's pin
+     - 471.6 / 295.4 (595); skew 67.9 / 52.1 (100)
    * - ``line<k>_clk``
      - 1,144.79 / 10,000
      - 34.3 / 300
-     - none at the top; partition registers 89.7 / 64.2 / 50.3 after the
+     - none at the top; partition registers 91.0 / 65.1 / 50.8 after the
        partition's pin
-     - 101.5 to 101.9 / 57.2 to 57.6 (350); skew 5.9 / 3.9 (80)
+     - 102.3 to 102.8 / 57.4 to 57.9 (350); skew 6.0 / 3.9 (80)
    * - ``apb_clk``
      - 5,000 / 10,000
      - 150 / 300
-     - 321.5 / 253.3 / 215.3
-     - 239.7 to 432.4 at SS, skew 192.8 (no limit)
+     - 179.8 / 140.6 / 119.3
+     - not judged (no limit)
 
 The domains are asynchronous to one another; the uncertainty is the only
 margin for the sources' jitter. Sign-off's per-level figures at SS: partition
-``core_clk`` latency 291.3 and skew 137.4, port-register skew 29.6; top 436.5
-and 153.6, port-register skew 86.7. Clock-pin slew at TT is 44.5 in the
-partition and 53.9 at the top (limit 60). Flat figures are the own check
+``core_clk`` latency 266.3 and skew 62.6, port-register skew 38.9; top 412.7
+and 51.7, port-register skew 42.7. Clock-pin slew at TT is 54.7 in the
+partition and 28.6 at the top (limit 60). The spread of late against early
+arrival over the same registers, which sign-off's setup and hold judge, is
+121.0 at SS and 83.4 at FF. Flat figures are the own check
 ``clock_tree`` over 19,155 core registers (31 macros apart) of all five
 instances.
 
@@ -108,15 +110,15 @@ Arrival at the partitions' clock pins from the top's clock ports, late edge
      - ``u_port2``
      - ``u_port3``
    * - ``core_clk``, SS / FF
-     - 147.4 / 98.3
-     - 131.9 / 83.3
-     - 135.2 / 86.9
-     - 145.9 / 96.6
+     - 164.9 / 104.2
+     - 164.4 / 104.2
+     - 167.4 / 107.3
+     - 164.9 / 104.3
    * - ``line_clk``, SS / FF
-     - 21.3 / 10.3
-     - 21.4 / 10.3
-     - 21.1 / 10.0
-     - 21.1 / 9.9
+     - 21.9 / 10.5
+     - 21.9 / 10.5
+     - 21.5 / 10.1
+     - 21.5 / 10.0
 
 Port budgets
 ------------
@@ -139,44 +141,44 @@ in ``func`` (*hand-off*, ``checks/gmpd_top_timing_func.txt``):
    * - ``line<k>_data``, ``_valid``, ``_sof`` (in, 520)
      - ``line<k>_clk``
      - 744.1 / 0
-     - +37.4
+     - +33.4
      - +35.3
    * - ``line<k>_lock``, ``_slip`` (out, 8)
      - ``line<k>_clk``
      - 744.1 / 0
-     - +136.1
+     - +135.6
      - +105.6
    * - ``sw<k>_credit_`` (in, 20)
      - ``core_clk``
      - 429.4 / 0
-     - +59.2
-     - +101.6
+     - +93.6
+     - +56.2
    * - ``sw<k>_data``, ``_valid``, ``_trib``, ``_ready`` (out, 536)
      - ``core_clk``
      - 429.4 / 0
-     - +241.6
-     - +43.9
+     - +237.5
+     - +64.2
    * - ``apb_p*`` in (47)
      - ``apb_clk``
      - 2,500 / 0
-     - +1,420.6
-     - +50.0
+     - +1,722.4
+     - +40.9
    * - ``apb_prdata``, ``_pready``, ``_pslverr``, ``apb_irq`` (out, 35)
      - ``apb_clk``
      - 2,500 / 0
-     - +2,068.8
-     - +54.7
+     - +1,953.2
+     - +98.3
    * - ``core_rst_n``, ``line<k>_rst_n``, ``apb_rst_n``
      - asynchronous
      - bound 954.2, no removal check
-     - +665.0
+     - +767.8
      -
 
 Line inputs must be valid 744.1 ps after an edge of ``line<k>_clk`` at the
 block's pins and stay unchanged until that edge; skew between the clock and
 its data in the chip's wiring counts against the DSP's 744.1 ps. The lock and
 slip outputs change no earlier than the edge and are valid 1,144.79 - 744.1
-- 34.3 = 366.3 ps after it, here with 136.1 ps to spare. The switch must drop
+- 34.3 = 366.3 ps after it, here with 135.6 ps to spare. The switch must drop
 its count of credits outstanding at every fall of ``sw<k>_ready`` (at every
 core reset) and grant its pool afresh after the next rise (design review,
 R5).
@@ -190,15 +192,15 @@ Power and IR
    * - figure
      - block (``gmpd_top``)
      - each partition
-   * - power at TT, sustained workload (111.8 µs)
-     - 193.5 mW, of which 187.6 mW in macros (the four partitions and three
-       SRAMs), 1.9 mW clock
-     - 43.8 mW, of which 32.3 mW in SRAM macros, 2.5 mW clock
+   * - power at TT, sustained workload (116.8 µs)
+     - 193.3 mW, of which 187.6 mW in macros (the four partitions and three
+       SRAMs), 1.7 mW clock
+     - 43.8 mW, of which 32.3 mW in SRAM macros, 2.4 mW clock
    * - static IR drop, VDD
-     - 1.22%, 8.53 mV, at ``u_port1`` (83.41, 232.75); limit 2%
+     - 1.55%, 10.8 mV, at a top register (132.44, 189.27); limit 2%
      - 0.76%, 5.34 mV, at a FIFO macro; limit 1%
    * - static IR drop, VSS
-     - 1.21%, 8.46 mV, at ``u_port3`` (83.22, 37.85)
+     - 1.08%, 7.56 mV, at ``u_port3`` (81.97, 36.60)
      - 0.76%, 5.33 mV
 
 The drops are from the M9 straps to every cell; the chip's own drop up to the
@@ -281,8 +283,8 @@ after the reference and held 0 ps, ``scan_out`` 1,000 ps (10%) before the
 next, the reference being the mean register arrival for chains 0 to 7 and
 12 and the clock port's edge for chains 8 to 11. Worst slack in ``shift``
 (*hand-off*, ``checks/gmpd_top_timing_shift.txt``): ``scan_in`` setup
-+3,246.0 and hold +44.6, ``scan_out`` +3,082.7 and +5,123.6. The whole block in
-shift: setup +67.3, hold +5.9.
++3,392.2 and hold +31.0, ``scan_out`` +3,176.6 and +5,141.3. The whole block in
+shift: setup +173.6, hold +9.1.
 
 Which SDC
 ---------
@@ -306,8 +308,8 @@ propagated clocks (it ends in ``set_propagated_clock [all_clocks]``); read
 against other netlists, the ``-reference_pin`` registers and the
 ``get_pins``/``get_cells`` patterns must still exist. In ``func`` the scan
 ports and the partitions' scan pins keep a 5 ns bound in place of their
-shift budgets. With these views OpenSTA gives the same worst slack as
-sign-off in both modes (``doc/handoff.rst``, Checks).
+shift budgets. The port groups' slack above was timed on these views (``doc/handoff.rst``,
+Checks).
 
 Open items
 ----------
@@ -318,15 +320,6 @@ Open items
    * - item
      - goal
      - run |run|
-   * - flat ``core_clk`` skew over all five instances
-     - at most 100 ps
-     - 171.5 ps at SS, 123.2 ps at FF (insertion 566.7 ps meets 595)
-   * - the top's die area
-     - at most 54,600 µm²
-     - 56,496 µm² (167.664 x 336.96 µm)
-   * - the top's utilization
-     - 52%
-     - 43.4%
    * - Liberty model of ``gmpd_top``
      - none set
      - not written by the flow; time the block from netlist, SPEF and SDC

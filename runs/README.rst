@@ -332,3 +332,69 @@ router's own. Cell counts exclude taps, fill and macros.
      - 30,232
      - 3,697
      - ``clean-4.rst``
+   * - cts-trial-1 to 3
+     - partition
+     - clock tree and global route on clean-4's placement, three ways of balancing the gated branches
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure-trials.rst``
+   * - cts-trial-3
+     - partition
+     - route, ECO, final and views on trial 3's global route; ``signoff run`` (record only failing, on the bench's new length)
+     - +5.4, all modes and corners
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 38,820
+     - 4,744
+     - ``closure-trials.rst``
+   * - top-outline-1 to 5
+     - top
+     - floorplan at 54,228 µm² to global route on clean-4's partition views; legalization, strips and partition feeds
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure-trials.rst``
+   * - top-A
+     - top
+     - floorplan to GDS on cts-trial-3's partition; ``signoff run`` (levels, goals and record only failing)
+     - +19.5, all modes and corners
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 30,270
+     - 3,676
+     - ``closure-trials.rst``
+   * - clean-5
+     - partition
+     - ``make signoff`` from an empty build folder in the project's checkout (commit 1539dcc); whole ``signoff run`` (PASS, 29 checks) and ``--release`` (PASS)
+     - +5.4, all modes and corners
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 38,820
+     - 4,744
+     - ``clean-5.rst``
+   * - clean-5
+     - top
+     - as above; whole ``signoff run`` (PASS, 30 checks) and ``--release`` (PASS)
+     - +19.5, all modes and corners
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 30,270
+     - 3,676
+     - ``clean-5.rst``

@@ -7,7 +7,9 @@ the make targets of ``make signoff``'s own-check step started one by one on
 the same build folder. The scan shift simulation of the linked top had not
 finished when this record was written, so no figure of it is claimed here.
 The own checks of the later runs are in their own records
-(``runs/clean-2.rst`` and ``runs/clean-3.rst``); the flat timing script's
+(``runs/clean-2.rst`` to ``runs/clean-5.rst``); on run clean-5 the area
+check also judges the top's 2:1 outline, and its fault run against a 1.5 to
+1 target failed as required; the flat timing script's
 faults named below were fixed in commit df11972, and the reset simulation's
 fault run in commit d87c109.
 

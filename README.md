@@ -10,96 +10,80 @@ ASAP7 at a 1.048 GHz core clock as two levels: the port partition `gmpd_port`,
 hardened once and placed four times, and the top `gmpd_top`, which holds the
 loop filter, the counters and the APB registers.
 
-![Routed top](runs/gmpd_top_clean-4.png)
+![Routed top](runs/gmpd_top_clean-5.png)
 
-The picture is the routed top of run clean-4 (the four partitions drawn as
-their abstracts, the top's cells and its three SRAMs between ports 1 and 2).
-The partition is signed off: `signoff run` gives SIGNOFF PASS on it (27
-checks) on run clean-4, the flow of commit d425c72. **The top is OPEN on its
-outline**: the locked limits now carry a goal on the die area of each level
-(at most 11,430 µm² for the partition, met at 11,138 µm²; at most 54,600 µm²
-for the top, 52% of its own area), and the top's die of run clean-4 is
-56,496 µm². Its other 29 checks passed on run clean-4, before the goal was
-added. Flat timing over both levels is met in both modes and corners. Two of
-the project's own checks stay open on that run: flat core clock skew (171.5
-ps against 100 ps) and the top's utilization (43.4% against 52%); see the
-tables below and `signoff/pending`.
+**Release 1.0. Both levels are signed off.** On run clean-5, `make signoff`
+from an empty build folder in the project's own checkout on commit 1539dcc,
+`signoff run` gives SIGNOFF PASS on the partition (29 checks) and on the top
+(30 checks, the locked die-area goal included), with the lock comparison
+judged, and `signoff run --release` passes at both levels on the same build.
+Every project check passes on that run: flat timing over both levels in both
+modes and corners, flat core clock insertion and skew, utilization, channels
+and outline, the hold-buffer split, scan shift, and the four-state reset
+simulation with its fault runs. Every figure below comes from run clean-5
+(`runs/clean-5.rst`, worst paths in `runs/clean-5-paths.txt`); later commits
+change only records and documents. The picture is the routed top of that run
+(the four partitions drawn as their abstracts, the top's cells and its three
+SRAMs in the region between ports 1 and 2).
 
 ## Targets and results
 
-Sign-off figures of both levels, and the flat figures across both levels
-from the project's own checks on the same sign-off netlists and parasitics,
-come from run clean-4 (`make signoff` on commit d425c72, `runs/clean-4.rst`,
-worst paths in `runs/clean-4-paths.txt`).
-Function figures come from `signoff run` on the RTL, which is part of every
-level's sign-off run.
+Sign-off figures come from each level's `signoff run`, flat figures from the
+project's own checks on the same sign-off netlists and parasitics. Function
+figures come from `signoff run` on the RTL, part of every level's run.
 
-| target | specification | measured | where |
+| target | specification | measured on run clean-5 | where |
 |---|---|---|---|
-| core and line clocks, partition | 954.2 ps and 1144.79 ps at SS, 5% OCV, hold at FF | setup +6.4 ps (`line_lock` budget), hold +5.4 ps at FF (`line_data` to a FIFO macro) | partition sign-off |
-| all clocks, top | as above, APB 5 ns | setup +23.1 ps, hold +5.9 ps at FF (+23.7 ps at SS) | top sign-off |
-| all clocks, flat over both levels | as above | setup +10 ps (core), +25 ps (line) at SS; hold +5 ps at FF, +24 ps at SS, in func and shift | own check `flat_timing` |
-| insertion delay, skew | core 595/100 ps, line 350/80 ps | core 566.7 ps (met) and 171.5 ps at SS (open); line 101.8 ps and 5.9 ps | own check `clock_tree` |
-| clock-pin slew | 60 ps at TT (sign-off's ASAP7 bar) | partition 44.5 ps, top 53.9 ps | sign-off |
-| hold buffers | under 10% of cell area, all instances | 2.51% (569.9 µm²): cross-domain 0.70%, macro 0.56%, scan 0.87%, other 0.38% | own check `hold_buffers` |
-| SLVT share | at most 32% of cells | 0.43% (794 of 186,252 cells) | own check `level_area` |
-| die area (goal) | partition at most 11,430 µm², top at most 54,600 µm² | partition 11,138 µm² (met), top 56,496 µm² (open) | sign-off goals |
-| utilization | 52% at each level; top channels at most 12 µm | partition 53.4%, top 43.4%: open; widest channel 3.29 µm | own check `level_area` |
-| routing, DRC, LVS | clean | partition and top: no router violation, DRC and LVS (by tracing) pass | sign-off |
-| static IR drop | 1% partition, 2% top | partition 0.76% (5.34 mV); top 1.22% (8.53 mV) | sign-off |
-| power (workload at TT) | | partition 43.8 mW, top with partitions 193.5 mW | sign-off |
+| core and line clocks, partition | 954.2 ps and 1144.79 ps at SS, 5% OCV, hold at FF | setup +5.4 ps (`line_lock` budget), hold +4.9 ps at FF | partition sign-off |
+| all clocks, top | as above, APB 5 ns | setup +19.5 ps, hold +9.1 ps at FF | top sign-off |
+| all clocks, flat over both levels | as above | setup +9 ps at SS; hold +4 ps at FF, +30 ps at SS, in func and shift | own check `flat_timing` |
+| core insertion delay, skew | 595 ps, 100 ps at SS | 471.6 ps and 67.9 ps (295.4 and 52.1 ps at FF); late against early 121.0 ps | own check `clock_tree` |
+| line insertion delay, skew | 350 ps, 80 ps | 102.8 ps and 6.0 ps | own check `clock_tree` |
+| clock-pin slew | 60 ps at TT (sign-off's ASAP7 bar) | partition 54.7 ps, top 28.6 ps | sign-off |
+| die area (goal) | partition at most 11,430 µm², top at most 54,600 µm² | 11,138 µm² and 54,228 µm² (165.168 x 328.32 µm, 1.988 to 1) | sign-off goals, own check `level_area` |
+| utilization | 52% +/- 4% at each level; top channels at most 12 µm | partition 53.3%, top 53.9%; widest channel 2.04 µm; top region 49.27 µm | own check `level_area` |
+| hold buffers | under 10% of cell area, all instances | 2.12% (479.9 µm²): cross-domain 0.70%, macro 0.50%, scan 0.67%, other 0.25%; top 0.06% | own check `hold_buffers` |
+| SLVT share | at most 32% of cells | 0.46% (859 of 185,550 cells) | own check `level_area` |
+| routing, DRC, LVS | clean | no router violation, no global-route overflow, DRC and LVS pass at both levels | sign-off |
+| static IR drop | 1% partition, 2% top | partition 0.76% (5.34 mV); top 1.55% (10.8 mV) | sign-off |
+| power (workload at TT) | | partition 43.8 mW, top with partitions 193.3 mW | sign-off |
 | throughput per port | at least 60 Gb/s | 60.2 Gb/s | bench `workload` |
-| coverage | 90% of lines and branches | 99.84% lines, 99.77% branches (top draw) | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | partition 27 of 30, 17 of 20; top 27 of 30, 18 of 20 | `signoff run` |
-| scan | chains stitched, shift checked | 13 chains of the linked routed netlists and the partition's 9 flush (`make sims-scan`, `make sims-scan-port`) | own simulations |
+| coverage | 90% of lines and branches | partition 100%, 99.64%; top 99.84%, 99.77% | `signoff run` |
+| mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 18 of 20; top 28 of 30, 19 of 20 | `signoff run` |
+| scan | chains stitched, shift checked | 13 chains of the linked routed netlists and the partition's 9 flush | own simulations |
 | reset (R3) | no control output unknown after reset | none over 1,500 core cycles; each of six runs with one reset held off fails | own simulation |
 
 ## Status
 
 Closed: the specification, interface reference, implementation plan,
-integration notes and design-review table (`doc/`); the reference model
-(`model/`); the RTL, frozen at commit cc2e0b9 with one later assertion-only
-change (`runs/rtl-freeze.rst`); the self-checking testbench, whose runs pass on
-the RTL and, in both levels' sign-off runs, on the synthesized and final
-netlists; coverage and mutants in CI; constraints of both levels and modes;
-the flow from synthesis through scan stitching, clock tree, global and
-detailed route, a scripted ECO stage, fill and GDS at both levels, with the
-partition's LEF and one Liberty view per corner, each written in a session of
-its own; `make signoff` from an empty build folder in one piece (run
-clean-2, 1 hour 57 minutes); sign-off of both levels (runs clean-3 and
-clean-4); flat timing over both levels (run clean-4); the
-project's own checks (flat timing, flat insertion and skew, utilization and
-channel width, SLVT share, hold-buffer split, four-state reset simulation,
-scan shift simulation), each with a fault run that fails as required.
+integration notes, hand-off views and design-review table (`doc/`); the
+reference model (`model/`); the RTL, frozen at commit cc2e0b9 with one later
+assertion-only change (`runs/rtl-freeze.rst`); the self-checking testbench,
+whose runs pass on the RTL and, in both levels' sign-off runs, on the
+synthesized and final netlists; coverage and mutants; constraints of both
+levels and modes; the flow from synthesis to GDS at both levels with a
+scripted ECO stage, the partition's LEF and one Liberty view a corner; the
+closure of the core clock, the top's outline and the hold references
+(`runs/closure-trials.rst`, `runs/clean-5.rst`); sign-off of both levels and
+the release runs; the project's own checks, each with a fault run that fails
+as required; `make handoff` (`doc/handoff.rst`).
 
-Open (the first three are listed in `signoff/pending`):
+Open, none of which is a sign-off item:
 
-- The top's die is 56,496 µm² against its goal of at most 54,600 µm².
-- Flat core clock skew is 171.5 ps at SS against 100 ps. Inside the
-  partition, the assembly clock gates' branches of tributaries 1, 3 and 5
-  arrive 50 to 80 ps after the other registers, and the ECO stage's
-  clock-slew buffers add up to 55 ps more on 26 sinks; the top's clock tree
-  stage feeds ports 0 and 3 about 39 ps after ports 1 and 2
-  (`runs/clean-2.rst`).
-- The top's utilization is 43.4% against 52%.
-- The partition has 39,005 cells against its planned 26,000 at the smallest
-  allowed size of six tributaries (`runs/sizing.rst`).
-- Weaknesses seen in the layout and not judged by sign-off: the top feeds
-  the clock pins of ports 0 and 3 over about 97 µm from buffers midway
-  between the partitions, at 76 and 72 ps of slew at TT by the ECO stage's
-  own extraction (read on run clean-2's top with the ECO stage of commit
-  798dc0a); sign-off reads those pins through the partition's views. The
-  top's worst register clock-pin slew is 53.9 ps against 60 ps.
-- Runs clean-3 and clean-4 were `make signoff` on copies of the previous
-  run's build folder, which the stage stamps redo from the first stage whose
-  inputs changed; the one run from an empty build folder is clean-2, on
-  commit c244bbb, whose top failed the clock-pin slew item that commit
-  798dc0a then fixed.
-
-The lock comparison of `signoff run` is not applicable in the runs above,
-whose checkouts stood outside the project's workspace; `signoff run --only
-lock` passes for both levels from the workspace, and `signoff/` holds the
-locked limits unchanged.
+- Mutant 108 of the partition's control draw survives. It changes only when
+  another port's increment reaches the loop filter, by up to two cycles,
+  which the specification does not define, so no test was written
+  (`runs/function.rst`). Six other survivors are argued equivalent there.
+- The specification had to follow the frozen RTL in one corner of lock
+  acquisition: when lock is regained on the beat right after the one that
+  ends it, no beat carries column index 255.
+- The ECO stage's clock-slew repair (sizing up or splitting a leaf) had no
+  slow clock pin to repair on run clean-5, so that path has not run on a
+  design.
+- The top has no timing view of its own; the hand-off gives its netlist, SPEF
+  and SDC.
+- The partition has 38,820 placed cells, the plan's revised size at six
+  tributaries (`runs/sizing.rst`).
 
 ## Building and testing
 
@@ -119,8 +103,8 @@ own output folder under `build/ci/`:
 on the partition and then on the top, runs the project's own checks and
 simulations (`flow/signoff.mk`, `flow/sims.mk`) with their fault runs, and
 prints the figures (`scripts/figures.py`). From an empty build folder it
-took 1 hour 57 minutes at eight threads a stage on a 15-core machine (run
-clean-2); `make signoff NUM_THREADS=8` repeats a run exactly. `make final`
+took 1 hour 45 minutes at eight threads a stage on a 15-core machine (run
+clean-5); `make signoff NUM_THREADS=8` repeats a run exactly. `make final`
 builds the GDS of both levels under `build/`, which should be a link to a
 folder outside the checkout.
 
