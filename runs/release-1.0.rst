@@ -26,4 +26,4 @@ The items not applicable are those that the configurations list nothing
 for: no frozen design, no antenna rules in the kit's technology LEF, no
 rebuilt view and no project fault. The open points that are not sign-off
 items are listed in the README. ``make handoff`` on the same build folder
-wrote the hand-off views (``doc/handoff.rst``) in about 6 minutes.
+wrote the hand-off views (``doc/handoff.rst``) in about 12 minutes, beside the top's release run.
