@@ -82,8 +82,6 @@ Open, none of which is a sign-off item:
   design.
 - The top has no timing view of its own; the hand-off gives its netlist, SPEF
   and SDC.
-- The partition has 38,820 placed cells, the plan's revised size at six
-  tributaries (`runs/sizing.rst`).
 
 ## Building and testing
 
