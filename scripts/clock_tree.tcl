@@ -16,8 +16,9 @@ if {[info exists ::env(CLOCK_LIMITS)]} {
   set limits $::env(CLOCK_LIMITS)
 }
 
-proc latest_arrival {pin} {
-  set arrival [get_property $pin arrival_max_rise]
+# rising arrival, late (max) or early (min)
+proc arrival {pin {side max}} {
+  set arrival [get_property $pin arrival_${side}_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
     return ""
   }
@@ -66,9 +67,9 @@ foreach {clock limit} $limits {
   foreach pin [all_registers -clock_pins -clock $clock] {
     set reference [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $reference] || $reference in $macro_masters} continue
-    set arrival [latest_arrival $pin]
-    set early [get_property $pin arrival_min_rise]
-    if {$arrival eq "" || ![string is double -strict $early] || abs($early) > 1e6} {
+    set arrival [arrival $pin]
+    set early [arrival $pin min]
+    if {$arrival eq "" || $early eq ""} {
       lappend missing [get_full_name $pin]
       continue
     }
@@ -81,7 +82,7 @@ foreach {clock limit} $limits {
   foreach entry $macro_pins {
     lassign $entry pin clocks
     if {$clock ni $clocks} continue
-    set arrival [latest_arrival $pin]
+    set arrival [arrival $pin]
     if {$arrival eq ""} {
       lappend missing [get_full_name $pin]
       continue
