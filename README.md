@@ -22,7 +22,10 @@ modes and corners, flat core clock insertion and skew, utilization, channels
 and outline, the hold-buffer split, scan shift, and the four-state reset
 simulation with its fault runs. Every figure below comes from run clean-5
 (`runs/clean-5.rst`, worst paths in `runs/clean-5-paths.txt`); later commits
-change only records and documents. The picture is the routed top of that run
+change records and documents, and commit 042058a folds a repeated loop of the
+testbench and of the `clock_tree` script into one helper each, after which
+both levels' bench runs and the four `clock_tree` sessions on run clean-5's
+netlists give the same results. The picture is the routed top of that run
 (the four partitions drawn as their abstracts, the top's cells and its three
 SRAMs in the region between ports 1 and 2).
 
