@@ -175,3 +175,5 @@ own-checks: signoff-top
 
 figures:
 	$(PYTHON_EXE) scripts/figures.py $(SIGNOFF_OUT) $(CHECK_REPORTS) | tee $(SIGNOFF_OUT)/figures.txt
+
+include eco/eco1.mk
