@@ -147,8 +147,9 @@ OWN_CHECKS := flat-timing clock-tree level-area hold-buffers scripts-fault
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(SIGNOFF_LOGS)/*.status
-	$(MAKE) -k -j4 signoff-port signoff-top own-checks-layout own-checks; status=$$?; \
-	  for level in gmpd_port gmpd_top; do \
+	$(MAKE) -k -j6 signoff-port signoff-top own-checks-layout own-checks \
+	  signoff-eco1 own-checks-layout-eco1 own-checks-eco1; status=$$?; \
+	  for level in gmpd_port gmpd_top gmpd_top_eco1; do \
 	    code=$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null || echo missing); \
 	    echo "signoff run $$level: exit $$code"; [ "$$code" = 0 ] || status=1; \
 	  done; \

@@ -23,3 +23,52 @@ $(ECO1)/applied: $(ECO1)/sources.sha
 	  patch -d $(ECO1) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	cp $< $@
+
+# resynthesized patched RTL, for the equivalence check
+$(ECO1_TOP)/synth.sha: $(ECO1)/applied FORCE
+	$(call checksum,$(ECO1_RTL_FILES) flow/synth.tcl flow/platform.tcl $(ABC_SCRIPT),$(ECO1_RTL_FILES) $(CLOCK_PERIOD_PS))
+
+$(ECO1_TOP)/1_synth.v: $(ECO1_TOP)/synth.sha
+	$(call timed,$(ECO1_TOP),LEVEL=gmpd_top BUILD_DIR=$(@D) RTL_FILES="$(ECO1_RTL_FILES)" BLACK_BOXES="gmpd_port" \
+	  ABC_SCRIPT=$(ABC_SCRIPT) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) $(YOSYS) $(@D)/logs/1_synth.log -c flow/synth.tcl)
+
+eco1-synth: $(ECO1_TOP)/1_synth.v
+
+# the change on release 1.0's routed top, then fill, views and GDS as for 1.0
+$(ECO1_TOP)/eco.sha: FORCE
+	$(call checksum,eco/eco1.tcl flow/extract.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_gmpd_top),$(SDC_gmpd_top))
+
+$(ECO1_TOP)/5_eco1.odb: $(TOP)/6_final.odb $(TOP)/6_final.spef $(ECO1_TOP)/eco.sha
+	$(call timed,$(ECO1_TOP),LEVEL=gmpd_top BUILD_DIR=$(ECO1_TOP) START_DB=$(TOP)/6_final.odb START_SPEF=$(TOP)/6_final.spef \
+	  SDC_FILE=$(SDC_gmpd_top) $(OPENROAD) $(ECO1_TOP)/logs/5_eco1.log eco/eco1.tcl)
+
+$(ECO1_TOP)/final.sha: FORCE
+	$(call checksum,flow/final.tcl flow/gds.py flow/platform.tcl flow/stage.tcl)
+
+$(addprefix $(ECO1_TOP)/6_final,.odb .def .v .lef .spef .gds) &: $(ECO1_TOP)/5_eco1.odb $(ECO1_TOP)/final.sha $(FINAL_INPUTS_gmpd_top)
+	$(call timed,$(ECO1_TOP),LEVEL=gmpd_top BUILD_DIR=$(ECO1_TOP) ROUTE_DB=$(ECO1_TOP)/5_eco1.odb \
+	  $(OPENROAD) $(ECO1_TOP)/logs/6_final.log flow/final.tcl)
+
+eco1: $(ECO1_TOP)/5_eco1.odb
+eco1-final: $(ECO1_TOP)/6_final.gds
+
+# sign-off of the ECO's top, beside the 1.0 top's
+signoff-eco1: $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/1_synth.v $(ECO1)/applied signoff-port
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/gmpd_top_eco1.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/gmpd_top_eco1 2>&1 | tee $(SIGNOFF_LOGS)/gmpd_top_eco1.log; \
+	  echo $$? > $(SIGNOFF_LOGS)/gmpd_top_eco1.status
+
+# The project's own checks on the ECO's top, with the partition as in 1.0.
+# The partition's own scan simulation is not repeated.
+ECO1_CHECK_REPORTS := $(CHECK_REPORTS)/eco1
+
+own-checks-layout-eco1: $(PORT)/6_final.v $(ECO1_TOP)/6_final.v
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) -k -j2 sims-reset-x sims-scan SIM_BUILD=$(BUILD)/sims/eco1 PORT_NETLIST=$(PORT)/6_final.v \
+	  TOP_NETLIST=$(ECO1_TOP)/6_final.v 2>&1 | tee $(SIGNOFF_LOGS)/own_checks_layout_eco1.log
+
+own-checks-eco1: signoff-eco1
+	$(MAKE) -k -j2 flat-timing clock-tree level-area hold-buffers CHECK_REPORTS=$(ECO1_CHECK_REPORTS) \
+	  FINAL_TOP_NETLIST=$(SIGNOFF_OUT)/gmpd_top_eco1/layout/final.v FINAL_TOP_PARASITICS=$(SIGNOFF_OUT)/gmpd_top_eco1/parasitics \
+	  FINAL_TOP_DATABASE=$(ECO1_TOP)/6_final.odb RTL_DIR=$(ECO1)/rtl \
+	  2>&1 | tee $(SIGNOFF_LOGS)/own_checks_eco1.log

@@ -10,11 +10,14 @@ CHECK_FLOORPLAN := openroad -no_init -no_splash -exit -threads 1 scripts/check_f
 ci:
 	$(MAKE) -k ci-function ci-place ci-early ci-floorplan
 
-# bench and coverage on the RTL, then mutants
+# bench and coverage on the RTL, then mutants, then the ECO 1 bench on the
+# patched copy
 ci-function:
 	signoff run signoff/gmpd_port.toml --only lock,design -j $(NUM_THREADS) --out $(CI_OUT)/port_design
 	signoff run signoff/gmpd_top.toml --only lock,design,bench,coverage -j $(NUM_THREADS) --out $(CI_OUT)/top_function
 	signoff run signoff/gmpd_top.toml --only mutants -j $(NUM_THREADS) --out $(CI_OUT)/top_mutants
+	$(MAKE) eco1-sources
+	signoff run signoff/gmpd_top_eco1.toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_OUT)/eco1_function
 
 # constraints and taps, on the placed partition and the synthesized top
 ci-early: $(BUILD)/gmpd_port/4_place_global.odb $(BUILD)/gmpd_top/1_synth.v

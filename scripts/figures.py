@@ -4,7 +4,7 @@ import json
 import sys
 from pathlib import Path
 
-LEVELS = ("gmpd_port", "gmpd_top")
+LEVELS = ("gmpd_port", "gmpd_top", "gmpd_top_eco1")
 FIGURES = (
     "setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "clock_skew_ns", "port_skew_ns",
     "clock_slew_ps", "placed_cells", "cell_area_um2", "utilisation_pct", "router_violations",
@@ -34,11 +34,12 @@ def main():
             if name in report["figures"]:
                 print(f"  {name} {report['figures'][name]}")
 
-    print("own checks:")
-    for report_path in sorted(reports_dir.glob("*.txt")):
-        for line in report_path.read_text().splitlines():
-            if line.startswith(("FIGURE", "VERDICT")):
-                print(f"  {line}")
+    for title, folder in (("own checks", reports_dir), ("own checks, ECO 1 top", reports_dir / "eco1")):
+        print(f"{title}:")
+        for report_path in sorted(folder.glob("*.txt")):
+            for line in report_path.read_text().splitlines():
+                if line.startswith(("FIGURE", "VERDICT")):
+                    print(f"  {line}")
     return 1 if missing else 0
 
 
