@@ -62,7 +62,8 @@
       "+test=workload",
       "+test=model",
       "+test=traffic_events",
-      "+test=resets"
+      "+test=resets",
+      "+test=counter_saturation"
     ]
   },
   "spec": "doc/specification.rst",
