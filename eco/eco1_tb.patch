@@ -94,7 +94,48 @@
     * - any
       - ``sw<k>_ready``, ``sw<k>_valid``, ``line<k>_slip``, ``line<k>_lock``
         and ``apb_pready`` are watched through every reset of every run.
-@@ -307,12 +348,13 @@
+@@ -278,8 +319,8 @@
+ ---------
+ 
+ Simulated time and Verilator wall time of each run, from the bench step of
+-``signoff run signoff/gmpd_top.toml --only design,bench,mutants -j 4`` (run
+-fn-mut-1):
++``signoff run signoff/gmpd_top_eco1.toml --only lock,design,bench,coverage
++-j 4`` (run eco1-bench-1):
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -289,30 +330,35 @@
+      - wall
+    * - ``workload``
+      - 117 µs
+-     - 3.9 s
++     - 4.9 s
+    * - ``model``
+      - 50 µs
+-     - 1.3 s
++     - 1.2 s
+    * - ``traffic_events``
+      - 144 µs
+-     - 5.6 s
++     - 5.5 s
+    * - ``resets``
+      - 134 µs
+-     - 4.5 s
+-
+-The four runs took 15.3 s together, within the 40 s that sign-off allows.
+-Wall time moves with the load of the machine. The partition's run of the same
+-draw (fn-mut-1) gave 16.1 s.
++     - 4.3 s
++   * - ``counter_saturation``
++     - 202 µs
++     - 6.8 s
++
++The five runs took 22.7 s together, within the 40 s that sign-off allows.
++Wall time moves with the load of the machine. ``counter_saturation`` is the
++longest run because the third JC of a tributary comes two multiframes
++(187 µs) after its first.
+ 
  Running
  -------
  
@@ -112,7 +153,35 @@
       tb/gmpd_tb_switch.sv tb/gmpd_tb_apb.sv tb/gmpd_tb_scoreboard.sv \
       tb/gmpd_tb_replay.sv tb/gmpd_tb.sv \
       $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-@@ -399,3 +441,8 @@
+@@ -326,18 +372,20 @@
+ Coverage
+ --------
+ 
+-Sign-off's coverage check runs the four runs and counts the lines and
++Sign-off's coverage check runs every run and counts the lines and
+ branches that they reach in the RTL of both levels. Two places are excluded in
+ ``signoff/gmpd_top.toml``, each with its reason, because no input reaches
+ them: the wrap of a read row at the top row of a tributary's elastic buffer,
+ which a read row never holds, and the upper limit of the loop filter's
+ increment, which the largest terms stay below. ``signoff run
+-signoff/gmpd_top.toml --only design,bench,coverage`` (run fn-cov-1) gives
+-99.84% of lines (1227 of 1229) and 99.77% of branches (432 of 433). The one
+-branch that no run reaches is the saturation of the integral (see below). The
+-partition's configuration, which has no exclusion, gives 100% of lines (691)
+-and 99.64% of branches (277 of 278) on the same run, the branch left being the
+-same wrap of a read row.
++signoff/gmpd_top_eco1.toml --only lock,design,bench,coverage`` (run
++eco1-bench-1) gives 99.84% of lines (1229 of 1231) and 99.77% of branches
++(434 of 435) on the patched RTL. The one branch that no run reaches is the
++saturation of the integral (see below). The partition's configuration, which
++has no exclusion, gave 100% of lines (691) and 99.64% of branches (277 of
++278) on release 1.0 (run fn-cov-1), the branch left being the same wrap of a
++read row. The ECO does not change the partition, and that run was not
++repeated.
+ 
+ Not covered
+ -----------
+@@ -399,3 +447,8 @@
    due beat that opens it and by the loop's phase offset, so a stall of the
    full 80 cycles can overflow in a design that meets the specification.
  * Scan shift, and ``TRIBUTARIES`` other than the value in ``gmpd_pkg``.
