@@ -40,7 +40,7 @@
  interface reference. Each port has an ODU4 source, a switch model and a
  scoreboard, and one APB master serves the register map. A replay of the
  reference model's vectors can stand in for the source of port 0.
-@@ -136,6 +137,26 @@
+@@ -136,6 +137,27 @@
  accumulator restarts from zero, and a due beat of a tributary that has its bank
  to itself waits only for the bank's turn.
  
@@ -56,8 +56,9 @@
 +which ``backdoor_valid`` is set and the macro has no write of its own. Only
 +the instance whose hierarchical path contains ``backdoor_ram``
 +(``u_traffic_ram`` or ``u_error_ram``) takes the write, so the loop filter's
-+state RAM, which is the same macro, is never written. The path holds that
-+name in the RTL and in a flattened netlist alike.
++state RAM, which is the same macro, is never written. A part of the path is
++matched rather than the whole, so that the name still matches in a flattened
++netlist, whose instance names keep the RTL hierarchy joined by dots.
 +
 +The run presets its rows after the clear walk and before it enables a
 +tributary, so no flush can meet a preset. The bench keeps each row's preset
@@ -67,7 +68,7 @@
  Runs
  ----
  
-@@ -269,6 +290,26 @@
+@@ -269,6 +291,26 @@
       - Clocks, modes and resets, Minimum reset lengths, SRAM clear walk, APB,
         Frame alignment and lock; interface, Register map and Switch protocol;
         design review R3, R4, R5, C2, C4
@@ -94,7 +95,7 @@
     * - any
       - ``sw<k>_ready``, ``sw<k>_valid``, ``line<k>_slip``, ``line<k>_lock``
         and ``apb_pready`` are watched through every reset of every run.
-@@ -278,8 +319,8 @@
+@@ -278,8 +320,8 @@
  ---------
  
  Simulated time and Verilator wall time of each run, from the bench step of
@@ -105,7 +106,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -289,30 +330,35 @@
+@@ -289,30 +331,35 @@
       - wall
     * - ``workload``
       - 117 µs
@@ -153,7 +154,7 @@
       tb/gmpd_tb_switch.sv tb/gmpd_tb_apb.sv tb/gmpd_tb_scoreboard.sv \
       tb/gmpd_tb_replay.sv tb/gmpd_tb.sv \
       $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-@@ -326,18 +372,20 @@
+@@ -326,18 +373,20 @@
  Coverage
  --------
  
@@ -181,7 +182,7 @@
  
  Not covered
  -----------
-@@ -399,3 +447,8 @@
+@@ -399,3 +448,8 @@
    due beat that opens it and by the loop's phase offset, so a stall of the
    full 80 cycles can overflow in a design that meets the specification.
  * Scan shift, and ``TRIBUTARIES`` other than the value in ``gmpd_pkg``.
