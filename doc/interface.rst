@@ -3,8 +3,9 @@ Ennadai-GMPD interface
 
 This reference gives every port and register of the top (``gmpd_top``) and of
 the port partition (``gmpd_port``), and the outcome wherever two requests can
-meet on one address or resource. Behaviour of the data path is in the
-Ennadai-GMPD specification.
+meet on one address or resource, for releases 1.0 and 1.1. The two releases
+differ only in the error fields of the counter registers. Behaviour of the
+data path is in the Ennadai-GMPD specification.
 
 Top ports
 ---------
@@ -359,12 +360,14 @@ SRAMs completes with ``apb_pslverr`` at 1, writes nothing and reads 0.
      - ``CRC_ERRORS[r]``
      - RO
      - 0
-     - bits 15 to 0 CRC-8 errors, bits 31 to 16 CRC-5 errors
+     - bits 15 to 0 CRC-8 errors, bits 31 to 16 CRC-5 errors, each
+       saturating at 0xFFFF (release 1.0: wrapping)
    * - 0x40C + 16r
      - ``FLOW_ERRORS[r]``
      - RO
      - 0
-     - bits 15 to 0 overflows, bits 31 to 16 underflows
+     - bits 15 to 0 overflows, bits 31 to 16 underflows, each saturating at
+       0xFFFF (release 1.0: wrapping)
    * - 0x800 + 0x200k + 4s
      - ``SLOT[k][s]``
      - RW
@@ -385,6 +388,9 @@ SRAMs completes with ``apb_pslverr`` at 1, writes nothing and reads 0.
      - RO
      - 0
      - bits 13 to 0 Cm in use, bits 23 to 14 CnD in use, bit 24 hold, bit 25 a Cm has been accepted
+
+``WORDS`` and ``BEATS`` wrap in both releases. The error fields saturate as
+given in the Ennadai-GMPD specification, Counters.
 
 The partition's window is ``cfg_addr`` = (``apb_paddr`` - 0x800 - 0x200k) / 4.
 ``IRQ_STATUS`` bit k is set on the fall of ``PORT_STATUS[k]`` bit 1, which the

@@ -18,6 +18,11 @@ sections). Frame and mapping terms follow ITU-T G.709, "Interfaces for the
 optical transport network", clauses 15 to 19. Where this specification
 simplifies the recommendation, this specification rules.
 
+This specification describes release 1.1, a functional ECO of release 1.0's
+routed top. The two releases differ only in the error counters (Top,
+Counters). Ports, registers, addresses, latencies and the rules where requests
+meet are the same in both.
+
 Clocks, modes and resets
 ------------------------
 
@@ -430,10 +435,17 @@ Counters
 Two of the top's SRAMs hold the counters of every tributary, one row per
 tributary (row = 16 * port + tributary): traffic counters (words written,
 beats sent, 32 bits each) and error counters (CRC-8, CRC-5, overflow,
-underflow, 16 bits each). Each flush is a read-modify-write of one row. The
-counters wrap. At the counter SRAMs a write-back goes first, then an APB read,
-then the read of a new flush. A flush to a row whose read-modify-write is in
-flight waits for its write.
+underflow, 16 bits each). Each flush is a read-modify-write of one row that
+adds its count to one counter and leaves the others as they are. The traffic
+counters wrap. An error counter saturates instead. A flush that would take it
+past 0xFFFF writes 0xFFFF, and a counter at 0xFFFF stays there until the SRAM
+clear walk after the next core reset. Each of the four error counters
+saturates on its own. In release 1.0 the error counters wrap like the traffic
+counters.
+
+At the counter SRAMs a write-back goes first, then an APB read, then the read
+of a new flush. A flush to a row whose read-modify-write is in flight waits for
+its write.
 
 SRAM clear walk
 ~~~~~~~~~~~~~~~
