@@ -30,7 +30,8 @@ Results
      - +5.4 ps (``line_lock`` output budget, SS)
      - +19.5 ps at SS
    * - hold slack
-     - +4.9 ps at FF (+21.4 ps at SS)
+     - +4.9 ps at FF, ``line_data`` into a FIFO SRAM (estimate: typical-only
+       SRAM view); +21.4 ps at SS
      - +9.1 ps at FF
    * - clock-pin slew at TT (60 ps)
      - 54.7 ps
@@ -41,10 +42,10 @@ Results
    * - die area (goal)
      - 11,138 µm² (at most 11,430)
      - 54,228 µm², 165.168 x 328.32 µm (at most 54,600)
-   * - static drop
+   * - static drop (estimate: typical-only SRAM view)
      - 0.76%, 5.34 mV (at most 1%)
      - 1.55%, 10.8 mV (at most 2%)
-   * - power at TT, workload
+   * - power at TT, workload (estimate: typical-only SRAM view)
      - 43.8 mW
      - 193.3 mW with the four partitions
    * - placed cells, cell area
@@ -59,6 +60,9 @@ Results
    * - routing, DRC, LVS, IR, crossings, levels, goals, record, lock
      - pass
      - pass
+
+Sign-off's notes on what these checks left out or estimated are listed under
+"What was not checked" below.
 
 The worst paths are in ``clean-5-paths.txt`` (``scripts/worst_paths.py``).
 
@@ -189,3 +193,62 @@ offsets read at most 0.4 ps at every stage of both levels on this run, so
 the repair's earliest reference lay within 0.4 ps of the register that the
 constraints already use; the trial top-outline-3 read 11.8 and 5.3 ps at
 its clock tree stage.
+
+Sign-off's reports of this run carry the notes below on what each check left
+out or estimated. Every check passed with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition
+     - top
+   * - DRC
+     - the deck ran on 36 of the die's 119 windows; 16,931 markers in 11
+       rules that stock blocks also break were not judged
+     - 113 of 561 windows; 152,848 markers in 19 such rules not judged
+   * - LVS
+     - the kit has no LVS deck, so metal and vias were traced to the cells'
+       pins and no device was extracted
+     - the same, and each partition was traced to its pins and not checked
+       inside
+   * - DRC and LVS of the SRAMs
+     - no layout, taken as their LEF pins
+     - the same
+   * - RTL and netlist comparison
+     - proved in full with ``scan_en`` at 0; the scan outputs were not
+       compared
+     - the same, with the partitions' ``scan_in`` at 0; 7 of the RTL
+       comparison's 9,478 compare points, products of the loop filter
+       (``ki_part2``, ``kp_part2``), were not proved and rest on 64 random
+       runs of 20,000 cycles, which showed no difference
+   * - power
+     - glitch power left out, since activity comes from a simulation without
+       cell delays; SRAM power only as their Liberty states
+     - the same; each partition counted at the 43.79 mW of its own run
+   * - IR drop
+     - static, ideal supplies at the 53 M5 pin shapes of each net; includes
+       the SRAMs' estimated power
+     - static, ideal supplies at the 15 M9 straps of each net; the same
+   * - timing
+     - paths that touch an SRAM are estimates, because the SRAM macros have
+       only a typical Liberty (flow and sign-off derate their cell delays by
+       10%); one set of RC rules serves SS and FF
+     - the same; the partitions are timed through their Liberty views, not
+       flat (the own check ``flat_timing`` times them flat)
+   * - crossings
+     - structure only (Gray coding, pulse widths and data stability are left
+       to the bench); none searched inside the FIFO macros or in ``shift``
+     - the same, none inside the partitions; ``core_rst_n`` and
+       ``u_port*.cfg_rdata`` listed with a reason and not verified
+   * - coverage
+     - nothing left out
+     - two exclusions with a reason leave out 2 of 575 points each, in
+       ``elastic_buffer`` (the top row is never a read row) and in
+       ``loop_filter`` (the increment cannot pass 2^32 - 1)
+   * - other
+     - the bench reaches the partition through the top's testbench; no
+       antenna rules in the kit; no fanout limit in Liberty or the SDC;
+       resets bounded by ``set_max_delay`` alone
+     - no antenna rules, no fanout limit, resets bounded alone, as at the
+       partition
