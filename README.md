@@ -37,7 +37,7 @@ figures come from `signoff run` on the RTL, part of every level's run.
 
 | target | specification | measured on run clean-5 | where |
 |---|---|---|---|
-| core and line clocks, partition | 954.2 ps and 1144.79 ps at SS, 5% OCV, hold at FF | setup +5.4 ps (`line_lock` budget), hold +4.9 ps at FF | partition sign-off |
+| core and line clocks, partition | 954.2 ps and 1144.79 ps at SS, 5% OCV, hold at FF | setup +5.4 ps (`line_lock` budget), hold +4.9 ps at FF (`line_data` into a FIFO SRAM, estimate: typical-only SRAM view) | partition sign-off |
 | all clocks, top | as above, APB 5 ns | setup +19.5 ps, hold +9.1 ps at FF | top sign-off |
 | all clocks, flat over both levels | as above | setup +9 ps at SS; hold +4 ps at FF, +30 ps at SS, in func and shift | own check `flat_timing` |
 | core insertion delay, skew | 595 ps, 100 ps at SS | 471.6 ps and 67.9 ps (295.4 and 52.1 ps at FF); late against early 121.0 ps | own check `clock_tree` |
@@ -47,14 +47,32 @@ figures come from `signoff run` on the RTL, part of every level's run.
 | utilization | 52% +/- 4% at each level; top channels at most 12 µm | partition 53.3%, top 53.9%; widest channel 2.04 µm; top region 49.27 µm | own check `level_area` |
 | hold buffers | under 10% of cell area, all instances | 2.12% (479.9 µm²): cross-domain 0.70%, macro 0.50%, scan 0.67%, other 0.25%; top 0.06% | own check `hold_buffers` |
 | SLVT share | at most 32% of cells | 0.46% (859 of 185,550 cells) | own check `level_area` |
-| routing, DRC, LVS | clean | no router violation, no global-route overflow, DRC and LVS pass at both levels | sign-off |
-| static IR drop | 1% partition, 2% top | partition 0.76% (5.34 mV); top 1.55% (10.8 mV) | sign-off |
-| power (workload at TT) | | partition 43.8 mW, top with partitions 193.3 mW | sign-off |
+| routing, DRC, LVS | clean | no router violation, no global-route overflow, DRC (sampled windows) and LVS (traced, no device extraction) pass at both levels | sign-off |
+| static IR drop | 1% partition, 2% top | partition 0.76% (5.34 mV); top 1.55% (10.8 mV); estimate: typical-only SRAM view | sign-off |
+| power (workload at TT) | | partition 43.8 mW, top with partitions 193.3 mW; estimate: typical-only SRAM view, no glitch power | sign-off |
 | throughput per port | at least 60 Gb/s | 60.2 Gb/s | bench `workload` |
 | coverage | 90% of lines and branches | partition 100%, 99.64%; top 99.84%, 99.77% | `signoff run` |
 | mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 18 of 20; top 28 of 30, 19 of 20 | `signoff run` |
 | scan | chains stitched, shift checked | 13 chains of the linked routed netlists and the partition's 9 flush | own simulations |
 | reset (R3) | no control output unknown after reset | none over 1,500 core cycles; each of six runs with one reset held off fails | own simulation |
+
+Sign-off passed with these things left out or estimated, as its reports of
+run clean-5 note (the full list is in the run record of clean-5, What was not
+checked):
+
+- DRC ran on a sample of windows, 36 of 119 at the partition and 113 of 561 at
+  the top.
+- LVS traced metal and vias to the cells' pins and extracted no device,
+  because the kit has no LVS deck. The SRAMs have no layout and count as their
+  LEF pins in DRC and LVS.
+- The top's RTL comparison left 7 of 9,478 compare points, products of the
+  loop filter, unproved. They rest on 64 random runs of 20,000 cycles, which
+  showed no difference.
+- Power leaves out glitch power, because the activity comes from a simulation
+  without cell delays. The top counts each partition at its own run's power.
+- SRAM timing, power and IR drop rest on typical-only views, because the kit's
+  SRAM macros have only a typical Liberty. The flow and sign-off derate their
+  cell delays by 10%.
 
 ## Status
 
