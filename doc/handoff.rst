@@ -109,6 +109,13 @@ There is no Liberty model of ``gmpd_top``: the flow writes timing models of
 the partition only. The top is timed from its netlist, SPEF and SDC, with the
 partition's Liberty (or its netlist and SPEF) for the four instances.
 
+The views have the limits that run |run|'s sign-off reports note (run record
+of |run|, What was not checked). The GDS passed DRC on a sample of windows and
+LVS by tracing metal and vias to the cells' pins, with no device extracted.
+Arcs of the partition's Liberty views that start or end at an SRAM, such as
+the line inputs' setup and hold at the FIFO, are estimates (typical-only SRAM
+view, with the SRAMs' cell delays derated by 10%).
+
 Parasitics
 ----------
 
