@@ -178,7 +178,9 @@ Line inputs must be valid 744.1 ps after an edge of ``line<k>_clk`` at the
 block's pins and stay unchanged until that edge; skew between the clock and
 its data in the chip's wiring counts against the DSP's 744.1 ps. The lock and
 slip outputs change no earlier than the edge and are valid 1,144.79 - 744.1
-- 34.3 = 366.3 ps after it, here with 135.6 ps to spare. The switch must drop
+- 34.3 = 366.3 ps after it, here with 135.6 ps to spare. The line inputs are
+written straight into the FIFO SRAMs, so their slack is an estimate
+(typical-only SRAM view). The switch must drop
 its count of credits outstanding at every fall of ``sw<k>_ready`` (at every
 core reset) and grant its pool afresh after the next rise (design review,
 R5).
@@ -192,20 +194,22 @@ Power and IR
    * - figure
      - block (``gmpd_top``)
      - each partition
-   * - power at TT, sustained workload (116.8 µs)
-     - 193.3 mW, of which 187.6 mW in macros (the four partitions and three
-       SRAMs), 1.7 mW clock
+   * - power at TT, sustained workload (116.8 µs), estimate: typical-only
+       SRAM view
+     - 193.3 mW, of which 187.6 mW in macros (the four partitions at their own
+       run's 43.8 mW and three SRAMs), 1.7 mW clock
      - 43.8 mW, of which 32.3 mW in SRAM macros, 2.4 mW clock
-   * - static IR drop, VDD
+   * - static IR drop, VDD, estimate: typical-only SRAM view
      - 1.55%, 10.8 mV, at a top register (132.44, 189.27); limit 2%
      - 0.76%, 5.34 mV, at a FIFO macro; limit 1%
-   * - static IR drop, VSS
+   * - static IR drop, VSS, estimate: typical-only SRAM view
      - 1.08%, 7.56 mV, at ``u_port3`` (81.97, 36.60)
      - 0.76%, 5.33 mV
 
 The drops are from the M9 straps to every cell; the chip's own drop up to the
 straps is outside the block's 3% (2% top, 1% partition). At 0.70 V the
-workload draws about 276 mA on average.
+workload draws about 276 mA on average. Glitch power is left out, because the
+activity comes from a simulation without cell delays.
 
 Resets
 ------
@@ -327,3 +331,15 @@ Open items
      - none set
      - typical only, so SRAM timing, power and the IR drop that includes them
        are estimates; no GDS inside the 23 SRAMs
+   * - DRC
+     - clean
+     - clean on the windows the deck ran on, 36 of 119 in the partition and
+       113 of 561 in the top
+   * - LVS
+     - clean
+     - metal and vias traced to the cells' pins with no device extracted,
+       because the kit has no LVS deck
+   * - top netlist against the RTL
+     - proved equal
+     - 7 of 9,478 compare points, products of the loop filter, not proved;
+       64 random runs of 20,000 cycles showed no difference
