@@ -412,7 +412,8 @@ Where requests meet
      - the flush pipeline has priority at the SRAM. A read returns every flush
        whose write has completed before the read's SRAM access. A flush
        accepted up to 3 cycles before the read may or may not be included, so
-       that order is free. No count is lost, and it appears in the next read.
+       that order is free. No count is lost, and it appears in the next read
+       (an error field that has saturated stays at 0xFFFF).
    * - counter row
      - two flushes to one row within 3 cycles
      - the second waits until the first is written, and both are counted

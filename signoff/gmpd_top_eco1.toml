@@ -142,3 +142,33 @@ reason = "a read row starts at the tributary's base row and moves two rows a bea
 module = "loop_filter"
 text = ["increment_sum[33:32] != 2'd0"]
 reason = "the largest feed-forward (Cm 16383, CnD 1023, both gains 2^24 - 1), proportional term (error 32767, LOOP_KP 65535) and integral term ((2^31 - 1) >> 4) add up to 3,422,322,620, below 2^32, so no input takes the increment over its upper limit"
+
+# ECO 1 starts from release 1.0's routed top
+[frozen]
+start = "build/gmpd_top/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*"]
+reason = "the ECO adds logic ahead of the error SRAM's write-data registers and leaves every start cell in place; the fill is taken out before the new cells are placed and put back after routing, so filler cells are new instances"
+
+# Cells added: an inverter beside each of the 79 registers read (valid3,
+# ram3, three kind3, eight count3, 64 data3 bits, walk_active and the core
+# reset), 5 shared gates, 13 gates for each of the four fields (a carry
+# chain of one AND and seven majority gates, two AND4 and an AND5 for the
+# high byte and the saturate term, the kind match and a buffer) and 64 OR
+# gates, 200 in all. Nets routed again: the 200 new nets, the 64 sums that
+# the OR gates now take and the 79 register outputs that gained a load, 343.
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 343
