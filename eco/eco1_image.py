@@ -29,7 +29,8 @@ view.load_layout(def_file, options, True)
 layout = view.cellview(0).layout()
 top = view.cellview(0).cell
 
-# the ECO's cells as filled boxes on a layer of their own, the rest as outlines
+# the ECO's cells as filled boxes on a layer of their own, the other cells as
+# outlines, fill left out
 marked = layout.layer(db.LayerInfo(1000, 0, "ECO"))
 area = db.Box()
 for instance in top.each_inst():
@@ -37,6 +38,8 @@ for instance in top.each_inst():
         box = instance.bbox()
         top.shapes(marked).insert(box)
         area += box
+fill = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("FILLER")]
+layout.delete_cells(fill)
 if area.empty():
     sys.exit("no ECO cell found in " + def_file)
 top.flatten(True)
