@@ -93,6 +93,16 @@ Views
      - ``scripts/hold_buffers.tcl`` (the project's own check) on the two
        final netlists
      - |run|, |commit|
+   * - ``gmpd_top_eco1/gmpd_top.gds``, ``.lef``, ``.v``,
+       ``_all_corners.spef``, ``_func.sdc``, ``_shift.sdc``,
+       ``hold_buffers.txt``
+     - release 1.1: the top after ECO 1 (saturating error counters), the
+       same views as ``gmpd_top/`` and the hold-buffer split with the
+       partitions. The partition's views are those of ``gmpd_port/``, since
+       the ECO does not touch it.
+     - ``eco/eco1.tcl`` on ``gmpd_top/6_final.odb``, then
+       ``flow/final.tcl``; SDC, copies and checks as for ``gmpd_top/``
+     - |run|, |commit|
    * - ``checks/*_layout.txt``, ``checks/*_timing_*.txt``
      - the views read back (below)
      - ``flow/handoff_check_layout.py``, ``flow/handoff_check.tcl``

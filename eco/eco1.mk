@@ -6,7 +6,7 @@ ECO1 := $(BUILD)/eco1
 ECO1_TOP := $(BUILD)/gmpd_top_eco1
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
 ECO1_COPIED := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv))
-ECO1_RTL_FILES = $(ECO1)/rtl/gmpd_pkg.sv $(filter-out $(ECO1)/rtl/gmpd_pkg.sv,$(sort $(wildcard $(ECO1)/rtl/*.sv)))
+ECO1_RTL_FILES := $(patsubst $(RTL_DIR)/%,$(ECO1)/rtl/%,$(RTL_FILES))
 
 .PHONY: eco1-sources eco1-synth eco1 eco1-final
 
@@ -72,3 +72,20 @@ own-checks-eco1: signoff-eco1
 	  FINAL_TOP_NETLIST=$(SIGNOFF_OUT)/gmpd_top_eco1/layout/final.v FINAL_TOP_PARASITICS=$(SIGNOFF_OUT)/gmpd_top_eco1/parasitics \
 	  FINAL_TOP_DATABASE=$(ECO1_TOP)/6_final.odb RTL_DIR=$(ECO1)/rtl \
 	  2>&1 | tee $(SIGNOFF_LOGS)/own_checks_eco1.log
+
+# hand-off views of the ECO's top, beside 1.0's; the partition's are 1.0's
+HANDOFF_ECO1 := $(HANDOFF)/gmpd_top_eco1
+HANDOFF_VIEWS_gmpd_top_eco1 := $(addprefix $(HANDOFF_ECO1)/gmpd_top,.gds .lef .v _all_corners.spef $(HANDOFF_MODES:%=_%.sdc))
+HANDOFF_REPORTS_ECO1 := $(HANDOFF_ECO1)/hold_buffers.txt $(HANDOFF_CHECKS)/gmpd_top_eco1_layout.txt \
+  $(HANDOFF_MODES:%=$(HANDOFF_CHECKS)/gmpd_top_eco1_timing_%.txt)
+
+$(eval $(call handoff_rules,gmpd_top,gmpd_top_eco1))
+$(eval $(call hold_buffer_rules,$(HANDOFF_ECO1)/hold_buffers.txt,gmpd_top_eco1))
+
+$(HANDOFF_ECO1)/gmpd_top.lef: $(ECO1_TOP)/6_final.lef $(HANDOFF_COPY_INPUTS)
+	@mkdir -p $(@D)
+	$(HANDOFF_COPY) $< $@ --origin gmpd_top_eco1/6_final.lef --note "$(HANDOFF_NOTE)" \
+	  --generator "flow/final.tcl (write_abstract_lef) on the database of eco/eco1.tcl"
+
+handoff: $(HANDOFF_VIEWS_gmpd_top_eco1) $(HANDOFF_REPORTS_ECO1)
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS_gmpd_top_eco1) $(HANDOFF_ECO1)/hold_buffers.txt

@@ -67,44 +67,45 @@ $(HANDOFF)/gmpd_top/gmpd_top.lef: $(TOP)/6_final.lef $(HANDOFF_COPY_INPUTS)
 	  --generator "flow/final.tcl (write_abstract_lef)"
 
 define handoff_rules
+# $(1) is the level, $(2) the build folder and view folder of its layout
 # GDS has no comment syntax and is copied as it is (doc/handoff.rst).
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
+$(HANDOFF)/$(2)/$(1).gds: $(BUILD)/$(2)/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.v $(HANDOFF_COPY_INPUTS)
+$(HANDOFF)/$(2)/$(1).v: $(BUILD)/$(2)/6_final.v $(HANDOFF_COPY_INPUTS)
 	@mkdir -p $$(@D)
-	$(HANDOFF_COPY) $$< $$@ --origin $(1)/6_final.v --note "$(HANDOFF_NOTE)" \
+	$(HANDOFF_COPY) $$< $$@ --origin $(2)/6_final.v --note "$(HANDOFF_NOTE)" \
 	  --generator "flow/final.tcl (write_verilog, without fill and tap cells)"
 
-$(HANDOFF)/$(1)/$(1)_all_corners.spef: $(BUILD)/$(1)/6_final.spef $(HANDOFF_COPY_INPUTS)
+$(HANDOFF)/$(2)/$(1)_all_corners.spef: $(BUILD)/$(2)/6_final.spef $(HANDOFF_COPY_INPUTS)
 	@mkdir -p $$(@D)
-	$(HANDOFF_COPY) $$< $$@ --origin $(1)/6_final.spef --note "$(HANDOFF_NOTE)" \
+	$(HANDOFF_COPY) $$< $$@ --origin $(2)/6_final.spef --note "$(HANDOFF_NOTE)" \
 	  --generator "flow/final.tcl (extract_parasitics)" --line "$(SPEF_NOTE)"
 
 # One SDC a mode: written, then read back in a session of its own.
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(SDC_$(1)) flow/handoff_sdc.tcl flow/stage.tcl flow/platform.tcl $(SDC_HELPER) \
-    $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(HANDOFF_RUN_FILE) $(HANDOFF_SDC_INPUTS_$(1))
+$(HANDOFF)/$(2)/$(1)_%.sdc: $(SDC_$(1)) flow/handoff_sdc.tcl flow/stage.tcl flow/platform.tcl $(SDC_HELPER) \
+    $(BUILD)/$(2)/6_final.odb $(BUILD)/$(2)/6_final.spef $(HANDOFF_RUN_FILE) $(HANDOFF_SDC_INPUTS_$(1))
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) MODE=$$* OUT=$$@ REFERENCE=$(HANDOFF_WORK)/$$(@F).reference \
-	  HANDOFF_NOTE="$(HANDOFF_NOTE)" STEP=write $(HANDOFF_OPENROAD) $(HANDOFF_WORK)/$$(@F).write.log flow/handoff_sdc.tcl \
-	  > /dev/null && grep '^handoff_sdc' $(HANDOFF_WORK)/$$(@F).write.log
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) MODE=$$* OUT=$$@ REFERENCE=$(HANDOFF_WORK)/$$(@F).reference \
-	  HANDOFF_NOTE="$(HANDOFF_NOTE)" STEP=verify $(HANDOFF_OPENROAD) $(HANDOFF_WORK)/$$(@F).verify.log flow/handoff_sdc.tcl \
-	  > /dev/null; status=$$$$?; grep -E '^(ERROR|handoff_sdc)' $(HANDOFF_WORK)/$$(@F).verify.log; exit $$$$status
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(2) SDC_FILE=$(SDC_$(1)) MODE=$$* OUT=$$@ REFERENCE=$(HANDOFF_WORK)/$(2)_$$(@F).reference \
+	  HANDOFF_NOTE="$(HANDOFF_NOTE)" STEP=write $(HANDOFF_OPENROAD) $(HANDOFF_WORK)/$(2)_$$(@F).write.log flow/handoff_sdc.tcl \
+	  > /dev/null && grep '^handoff_sdc' $(HANDOFF_WORK)/$(2)_$$(@F).write.log
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(2) SDC_FILE=$(SDC_$(1)) MODE=$$* OUT=$$@ REFERENCE=$(HANDOFF_WORK)/$(2)_$$(@F).reference \
+	  HANDOFF_NOTE="$(HANDOFF_NOTE)" STEP=verify $(HANDOFF_OPENROAD) $(HANDOFF_WORK)/$(2)_$$(@F).verify.log flow/handoff_sdc.tcl \
+	  > /dev/null; status=$$$$?; grep -E '^(ERROR|handoff_sdc)' $(HANDOFF_WORK)/$(2)_$$(@F).verify.log; exit $$$$status
 
 # The views read back: GDS and LEF against the die, and the port groups'
 # slack of each mode timed in OpenSTA on the views.
-$(HANDOFF_CHECKS)/$(1)_layout.txt: $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef flow/handoff_check_layout.py \
-    $(call HANDOFF_SIGNOFF_REPORT,$(1))
+$(HANDOFF_CHECKS)/$(2)_layout.txt: $(HANDOFF)/$(2)/$(1).gds $(HANDOFF)/$(2)/$(1).lef flow/handoff_check_layout.py \
+    $(call HANDOFF_SIGNOFF_REPORT,$(2))
 	@mkdir -p $$(@D)
-	$(PYTHON_EXE) flow/handoff_check_layout.py $(1) $$(word 1,$$^) $$(word 2,$$^) $(call HANDOFF_SIGNOFF_REPORT,$(1)) > $$@.tmp \
+	$(PYTHON_EXE) flow/handoff_check_layout.py $(1) $$(word 1,$$^) $$(word 2,$$^) $(call HANDOFF_SIGNOFF_REPORT,$(2)) > $$@.tmp \
 	  && mv $$@.tmp $$@ && cat $$@ || { cat $$@.tmp; rm -f $$@.tmp; exit 1; }
 
-$(HANDOFF_CHECKS)/$(1)_timing_%.txt: $(HANDOFF)/$(1)/$(1)_%.sdc $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_all_corners.spef \
+$(HANDOFF_CHECKS)/$(2)_timing_%.txt: $(HANDOFF)/$(2)/$(1)_%.sdc $(HANDOFF)/$(2)/$(1).v $(HANDOFF)/$(2)/$(1)_all_corners.spef \
     $(HANDOFF_CHECK_INPUTS_$(1)) flow/handoff_check.tcl flow/platform.tcl $(SDC_HELPER)
 	@mkdir -p $$(@D)
-	LEVEL=$(1) MODE=$$* HANDOFF_DIR=$(HANDOFF)/$(1) PARTITION_DIR=$(HANDOFF)/gmpd_port \
+	LEVEL=$(1) MODE=$$* HANDOFF_DIR=$(HANDOFF)/$(2) PARTITION_DIR=$(HANDOFF)/gmpd_port \
 	  $(HANDOFF_STA) flow/handoff_check.tcl > $$@.log 2>&1; status=$$$$?; \
 	  grep -E '^(FIGURE|ERROR)' $$@.log > $$@.tmp; cat $$@.tmp; \
 	  grep -q '^FIGURE port_slack' $$@.tmp && ! grep -q '^ERROR' $$@.tmp && [ $$$$status = 0 ] && mv $$@.tmp $$@ || { rm -f $$@.tmp; exit 1; }
@@ -113,19 +114,24 @@ endef
 HANDOFF_SDC_INPUTS_gmpd_top := $(PARTITION_LIBERTY)
 HANDOFF_CHECK_INPUTS_gmpd_top := $(addprefix $(HANDOFF)/gmpd_port/gmpd_port_,slow.lib fast.lib)
 
-$(foreach level,gmpd_port gmpd_top,$(eval $(call handoff_rules,$(level))))
+$(foreach level,gmpd_port gmpd_top,$(eval $(call handoff_rules,$(level),$(level))))
 
 # hold-buffer area by class, level and instance, from the project's own check
-# on the final netlists (those of the sign-off runs, byte for byte)
-$(HANDOFF)/hold_buffers.txt: scripts/hold_buffers.tcl scripts/flat_design.tcl flow/platform.tcl $(RTL_FILES) \
-    $(PORT)/6_final.v $(TOP)/6_final.v $(HANDOFF_RUN_FILE)
-	@mkdir -p $(@D) $(HANDOFF_WORK)
-	SIGNOFF_CORNER=fast PORT_NETLIST=$(PORT)/6_final.v TOP_NETLIST=$(TOP)/6_final.v $(HANDOFF_STA) scripts/hold_buffers.tcl \
-	  > $(HANDOFF_WORK)/hold_buffers.log 2>&1; status=$$?; \
+# on the final netlists (those of the sign-off runs, byte for byte); $(1) is
+# the report, $(2) the top's build folder
+define hold_buffer_rules
+$(1): scripts/hold_buffers.tcl scripts/flat_design.tcl flow/platform.tcl $(RTL_FILES) \
+    $(PORT)/6_final.v $(BUILD)/$(2)/6_final.v $(HANDOFF_RUN_FILE)
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	SIGNOFF_CORNER=fast PORT_NETLIST=$(PORT)/6_final.v TOP_NETLIST=$(BUILD)/$(2)/6_final.v $(HANDOFF_STA) scripts/hold_buffers.tcl \
+	  > $(HANDOFF_WORK)/$(2)_hold_buffers.log 2>&1; status=$$$$?; \
 	  { echo "# hold_buffers.txt: generated by scripts/hold_buffers.tcl (make handoff) from gmpd_port/6_final.v and"; \
-	    echo "# gmpd_top/6_final.v of the build folder, $(HANDOFF_NOTE). Do not edit."; \
-	    grep -v '^Warning' $(HANDOFF_WORK)/hold_buffers.log; } > $@.tmp; cat $@.tmp; \
-	  grep -q '^VERDICT hold_buffers PASS' $@.tmp && [ $$status = 0 ] && mv $@.tmp $@ || { rm -f $@.tmp; exit 1; }
+	    echo "# $(2)/6_final.v of the build folder, $(HANDOFF_NOTE). Do not edit."; \
+	    grep -v '^Warning' $(HANDOFF_WORK)/$(2)_hold_buffers.log; } > $$@.tmp; cat $$@.tmp; \
+	  grep -q '^VERDICT hold_buffers PASS' $$@.tmp && [ $$$$status = 0 ] && mv $$@.tmp $$@ || { rm -f $$@.tmp; exit 1; }
+endef
+
+$(eval $(call hold_buffer_rules,$(HANDOFF)/hold_buffers.txt,gmpd_top))
 
 # checksums of the views, for the receiving side
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS_gmpd_port) $(HANDOFF_VIEWS_gmpd_top) $(HANDOFF)/hold_buffers.txt

@@ -33,3 +33,20 @@ gmpd_top,setup_slack_ns,0.019486
 gmpd_top,synth_cells,28338
 gmpd_top,timed_endpoints,12558
 gmpd_top,wire_length_um,183200
+gmpd_top_eco1,bench_cycles,122430
+gmpd_top_eco1,bench_port_gbps,60.2
+gmpd_top_eco1,bench_window_end_ns,76857
+gmpd_top_eco1,bench_window_start_ns,67314
+gmpd_top_eco1,cell_area_um2,3691.6
+gmpd_top_eco1,core_area_um2,53684
+gmpd_top_eco1,die_area_um2,54228
+gmpd_top_eco1,excepted_endpoints,1038
+gmpd_top_eco1,exceptions,17
+gmpd_top_eco1,hold_slack_ns,0.009352
+gmpd_top_eco1,max_delays_ns,5.9542
+gmpd_top_eco1,period_ns,0.9542
+gmpd_top_eco1,power_mw,193.32
+gmpd_top_eco1,setup_slack_ns,0.018342
+gmpd_top_eco1,synth_cells,28133
+gmpd_top_eco1,timed_endpoints,12558
+gmpd_top_eco1,wire_length_um,185240
