@@ -11,7 +11,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set start_cells [llength [$block getInsts]]
 
 # registers by their RTL names
 # The database escapes the brackets of flattened names, and the keys here
