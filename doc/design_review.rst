@@ -182,6 +182,39 @@ are named by their ``+test`` argument.
        delay, and the delay cells on the APB and scan inputs are gone.
      - Top sign-off hold at FF and flat hold at FF and SS without those delay
        cells (run clean-5).
+   * - R15
+     - ECO 1 forces an error field's write data to ones where its sum carries
+       out. A core reset or the clear walk that starts while stage 3 holds a
+       saturating flush would then write 0xFFFF where the RTL writes 0, since
+       both take the register through the same D input.
+     - serious
+     - The saturate term of every field includes the error write-back itself:
+       a valid stage 3 on the error SRAM, outside reset and the clear walk
+       (``eco/eco1.tcl``).
+     - ``equiv`` and ``rtl`` of the ECO's sign-off, which compare the next
+       state of the 64 write-data registers with the resynthesized patched
+       RTL and with that RTL (run clean-6).
+   * - R16
+     - The ECO's logic read the stage-3 registers' QN outputs. An SDFHx1
+       drives QN weakly, and ``count3[1]`` with four more loads and wires to
+       four fields reached a slew of 237 ps, so the sums' own carry path into
+       the write-data registers missed setup by 117.7 ps at SS.
+     - serious
+     - An inverter beside each register read, the logic built on the true
+       values, SLVT OR gates at the D inputs, and SLVT cells in place on any
+       write-data path left under 10 ps after routing.
+     - Run eco1-trial-1 (the miss), eco1-trial-2 and the ECO's sign-off of
+       run clean-6 (setup +18.3 ps at SS).
+   * - R17
+     - The bench reaches the top of a 16-bit error field by a backdoor preset
+       of the counter SRAM. A preset that lands while a flush of the same row
+       is in its read-modify-write is overwritten by the write-back, and the
+       test then checks a value the row never held.
+     - moderate
+     - The presets are written after the clear walk and before any tributary
+       is enabled, so no flush can meet them (``runs/eco1-function.rst``).
+     - ``+test=counter_saturation`` on the RTL and, in sign-off's gatesim, on
+       the ECO's synthesized and final netlists (run clean-6).
    * - C1
      - After a line outage the phase error no longer matches the buffer fill.
        A tributary holds 12 words when its line is reset for 1 µs. About 78

@@ -12,6 +12,16 @@ filter, counters, APB slave, three SRAMs) between ports 1 and 2. Behaviour is
 in the specification, ports and registers in the interface, the views in
 ``doc/handoff.rst``.
 
+Release 1.1 is release 1.0's top after ECO 1, which makes the error counters
+saturate (``runs/eco1.rst``). Pins, outline, the place of every 1.0 cell and
+the clock tree are unchanged, 200 cells are added in the top region, and its
+views are under ``handoff/gmpd_top_eco1/``. The figures below are those of
+release 1.0's top. Of the main ones, release 1.1 has the top's own setup
+slack at SS at +18.3 (func, against +19.5) and +169.1 (shift, against
++173.6), hold at FF at +9.4 (against +9.1), flat core insertion at SS at
+472.5 (against 471.6) and 30,470 placed cells (against 30,270). The hand-off
+read-back of its views is in ``handoff/checks/gmpd_top_eco1_*``.
+
 Every figure below is from run |run| (``make signoff`` on commit |commit|):
 sign-off's ``signoff/<level>/report.json``, the project's own checks in
 ``reports/``, the flow's ``gmpd_<level>/reports/`` and the simulations in

@@ -398,3 +398,25 @@ router's own. Cell counts exclude taps, fill and macros.
      - 30,270
      - 3,676
      - ``clean-5.rst``
+   * - eco1-trial-1
+     - top, ECO 1
+     - ``eco/eco1.tcl`` first version on clean-5's routed top, to extraction
+     - -117.7 (write data), 69 failing
+     - -3,004
+     - +9.2
+     - not kept
+     - not kept
+     - 30,358 (flow count)
+     - 3,687
+     - ``eco1.rst``
+   * - eco1-trial-2
+     - top, ECO 1
+     - committed ``eco/eco1.tcl`` on clean-5's routed top, final views; whole ``signoff run`` (FAIL on a fill exception, one goal bound and missing record rows, all mended in the configuration)
+     - +18.3, all modes and corners
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 30,470
+     - 3,692
+     - ``eco1.rst``
