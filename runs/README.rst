@@ -420,3 +420,36 @@ router's own. Cell counts exclude taps, fill and macros.
      - 30,470
      - 3,692
      - ``eco1.rst``
+   * - clean-6
+     - partition
+     - ``make signoff`` from an empty build folder in the project's checkout (commit 92fc138), release 1.0 rebuilt with equal netlists; whole ``signoff run`` (PASS, 29 checks)
+     - +5.4, all modes and corners
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 38,820
+     - 4,744
+     - ``clean-6.rst``
+   * - clean-6
+     - top, release 1.0
+     - as above; whole ``signoff run`` (PASS, 30 checks)
+     - +19.5, all modes and corners
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 30,270
+     - 3,676
+     - ``clean-6.rst``
+   * - clean-6
+     - top, ECO 1
+     - as above, ``eco/eco1.tcl`` on the 1.0 top's routed database; whole ``signoff run`` (PASS, 31 checks, frozen included) and ``--release`` (PASS)
+     - +18.3, all modes and corners
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 30,470
+     - 3,692
+     - ``clean-6.rst``, ``eco1.rst``

@@ -106,12 +106,10 @@ not changed. Every one fails the run:
 Not run and open
 ----------------
 
-* Gate-level simulation was not run. The ECO's synthesized and final netlists
-  were not built for these runs, so the backdoor has not been seen on a
-  netlist. The name match was tried only on a small Verilator example with an
-  escaped instance name like the flattened one (``%m`` keeps the dots, so
-  ``u_error_ram`` is found).
-* Lock is N/A in every run, since this checkout has no shared lock to compare.
+* Gate-level simulation was not part of these runs (see the end of this
+  record for the sign-off runs that made it).
+* Lock is N/A in every run above, which ran outside the project's own
+  folder. It was judged in run clean-6.
 * Every run used seed 1.
 * The partition's coverage was not repeated, since the ECO leaves the partition
   unchanged.
@@ -122,3 +120,9 @@ Not run and open
 * The copy's ``fakeram7_128x64`` model needs ``gmpd_tb_pkg``. The flow's own
   reset and scan simulations compile release 1.0's macro models and were not
   pointed at the copy.
+
+Gate-level simulation was left out of the runs above. Sign-off's ``gatesim``
+then ran every bench run, ``counter_saturation`` included, on the ECO's
+resynthesized and final netlists from random starts and from all ones, and
+passed (10 of 10 items, run clean-6 and trial eco1-trial-2), so the backdoor
+preset found the counter SRAMs in the flattened netlists.

@@ -69,7 +69,7 @@ Result
 
    * - figure
      - release 1.0 (clean-5, top)
-     - ECO 1 (eco1-trial-2, top)
+     - ECO 1 (eco1-trial-2 and clean-6, top)
    * - setup, func, SS
      - +19.5 ps
      - +18.3 ps
@@ -107,7 +107,10 @@ Result
      - 1.55%
      - 1.55%
 
-Sign-off's frozen figures: 200 cells added (79 register taps, 5 shared
+Run clean-6 rebuilt the ECO from an empty build folder (``clean-6.rst``):
+its final netlist and DEF are equal byte for byte to eco1-trial-2's, and its
+sign-off passed (31 checks, ``frozen`` and the goals included), as did
+``--release``. Sign-off's frozen figures: 200 cells added (79 register taps, 5 shared
 gates, 13 gates a field, 64 OR gates), none moved or removed, 15 resized
 (the SLVT swaps), 367 nets routed again. Ports, pins, pin order, outline,
 placement and the clock tree are unchanged. Equivalence with the

@@ -10,26 +10,53 @@ ASAP7 at a 1.048 GHz core clock as two levels: the port partition `gmpd_port`,
 hardened once and placed four times, and the top `gmpd_top`, which holds the
 loop filter, the counters and the APB registers.
 
-![Routed top](runs/gmpd_top_clean-5.png)
+![Routed top after ECO 1](runs/gmpd_top_clean-6.png)
 
-**Release 1.0. Both levels are signed off.** On run clean-5, `make signoff`
-from an empty build folder in the project's own checkout on commit 1539dcc,
-`signoff run` gives SIGNOFF PASS on the partition (29 checks) and on the top
-(30 checks, the locked die-area goal included), with the lock comparison
-judged, and `signoff run --release` passes at both levels on the same build.
-Every project check passes on that run: flat timing over both levels in both
-modes and corners, flat core clock insertion and skew, utilization, channels
-and outline, the hold-buffer split, scan shift, and the four-state reset
-simulation with its fault runs. Every figure below comes from run clean-5
-(`runs/clean-5.rst`, worst paths in `runs/clean-5-paths.txt`); later commits
-change records and documents, and commit 042058a folds a repeated loop of the
-testbench and of the `clock_tree` script into one helper each, after which
-both levels' bench runs and the four `clock_tree` sessions on run clean-5's
-netlists give the same results. The picture is the routed top of that run
-(the four partitions drawn as their abstracts, the top's cells and its three
-SRAMs in the region between ports 1 and 2).
+**Release 1.1. Every level is signed off.** Release 1.1 is release 1.0
+with ECO 1, after which the four 16-bit error counters of a tributary row
+stop at 0xFFFF instead of wrapping (specification, Counters). The ECO is a
+patch of the RTL and of the testbench (`eco/`), which make applies to a copy,
+and a script on release 1.0's routed top (`eco/eco1.tcl`), which adds 200
+cells, moves and removes none, and keeps the clock tree. On run clean-6,
+`make signoff` from an empty build folder in the project's own checkout on
+commit 92fc138, `signoff run` gives SIGNOFF PASS on the partition, on the
+release 1.0 top and on the ECO's top, with the lock comparison judged, and
+`signoff run --release` passes on the ECO's configuration. Every project
+check passes on both tops. Release 1.1's figures are in the first table, and
+release 1.0's in the second, which run clean-6 repeated exactly. The picture
+is the routed top of release 1.1 (the four partitions drawn as their
+abstracts, the top's cells and its three SRAMs in the region between ports 1
+and 2); `runs/eco1.rst` has a picture of the changed region.
 
-## Targets and results
+## Release 1.1 (ECO 1)
+
+| figure | release 1.0, top | release 1.1, top | where |
+|---|---|---|---|
+| setup at SS, func / shift | +19.5 ps / +173.6 ps | +18.3 ps / +169.1 ps | top sign-off |
+| hold at FF / SS | +9.1 ps / +29.7 ps | +9.4 ps / +29.6 ps | top sign-off |
+| flat setup at SS, hold at FF, both levels | +9 ps, +4 ps | +9 ps, +4 ps | own check `flat_timing` |
+| core insertion delay, skew (flat, SS) | 471.6 ps, 67.9 ps | 472.5 ps, 67.9 ps | own check `clock_tree` |
+| cells added, moved, removed, resized | | 200, 0, 0, 15 (goals: at most 200, 0, 0, 30) | sign-off `frozen`, `goals` |
+| nets routed again | | 367 (goal: at most 400) | sign-off `frozen`, `goals` |
+| placed cells, cell area | 30,270, 3,676.1 µm² | 30,470, 3,691.6 µm² | top sign-off |
+| utilization, hold buffers | 53.9%, 2.12% | 54.0%, 2.12% | own checks |
+| power at TT, static IR drop (estimates: typical-only SRAM view) | 193.3 mW, 1.55% | 193.3 mW, 1.55% | top sign-off |
+| mutants | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | `signoff run` |
+
+Every figure of release 1.1 comes from run clean-6 (`runs/eco1.rst`,
+`runs/clean-6.rst`). The ECO's sign-off reports carry the same notes as 1.0's
+(below), with 10 of the 9,478 RTL compare points left to random runs where
+1.0 had 7.
+
+## Release 1.0: targets and results
+
+Release 1.0 is the layout of run clean-5, `make signoff` from an empty build
+folder in the project's own checkout on commit 1539dcc (`runs/clean-5.rst`,
+`runs/release-1.0.rst`, worst paths in `runs/clean-5-paths.txt`). Both levels
+gave SIGNOFF PASS there and with `--release`. Commit 042058a later folded a
+repeated loop of the testbench and of the `clock_tree` script into one helper
+each, with the same results. Run clean-6 rebuilt both levels with equal
+netlists and the same sign-off figures.
 
 Sign-off figures come from each level's `signoff run`, flat figures from the
 project's own checks on the same sign-off netlists and parasitics. Function
@@ -87,7 +114,9 @@ scripted ECO stage, the partition's LEF and one Liberty view a corner; the
 closure of the core clock, the top's outline and the hold references
 (`runs/closure-trials.rst`, `runs/clean-5.rst`); sign-off of both levels and
 the release runs; the project's own checks, each with a fault run that fails
-as required; `make handoff` (`doc/handoff.rst`).
+as required; `make handoff` (`doc/handoff.rst`); ECO 1 (release 1.1), with
+its RTL and test patches, layout script, sign-off configuration, own checks
+and hand-off views (`runs/eco1.rst`, `runs/eco1-function.rst`).
 
 Open, none of which is a sign-off item:
 
@@ -99,10 +128,16 @@ Open, none of which is a sign-off item:
   acquisition: when lock is regained on the beat right after the one that
   ends it, no beat carries column index 255.
 - The ECO stage's clock-slew repair (sizing up or splitting a leaf) had no
-  slow clock pin to repair on run clean-5, so that path has not run on a
+  slow clock pin to repair on runs clean-5 and clean-6, so that path has not run on a
   design.
 - The top has no timing view of its own; the hand-off gives its netlist, SPEF
   and SDC.
+- The mutant draw on release 1.1's RTL has no mutant in the new saturation
+  lines. Eight hand-made mutants of them were caught by the new bench run,
+  outside sign-off (`runs/eco1-function.rst`).
+- ECO 1's saturated fields are reached by a backdoor preset of the counter
+  SRAM's model, not by counting up from zero, and each CRC flush in the test
+  carries a count of 1.
 
 ## Building and testing
 
@@ -111,6 +146,8 @@ own output folder under `build/ci/`:
 
 - `signoff run signoff/gmpd_top.toml --only lock,design,bench,coverage` and
   then `--only mutants`, on the RTL;
+- `signoff run signoff/gmpd_top_eco1.toml --only lock,design,bench` on the
+  copy of the RTL and testbench with ECO 1's patches (`make eco1-sources`);
 - the flow through global placement of the partition (`make ci-place`), which
   fails on an unconstrained endpoint, a constraint that matches nothing, an
   illegal macro or an unconnected supply;
@@ -118,12 +155,13 @@ own output folder under `build/ci/`:
 - `scripts/check_floorplan.tcl` on the placed partition, and on a copy with a
   mirrored FIFO macro, where it must fail.
 
-`make signoff` builds both levels from the checkout to GDS, runs `signoff run`
-on the partition and then on the top, runs the project's own checks and
-simulations (`flow/signoff.mk`, `flow/sims.mk`) with their fault runs, and
-prints the figures (`scripts/figures.py`). From an empty build folder it
-took 1 hour 45 minutes at eight threads a stage on a 15-core machine (run
-clean-5); `make signoff NUM_THREADS=8` repeats a run exactly. `make final`
+`make signoff` builds both levels from the checkout to GDS, then ECO 1 on
+the top's routed database (`eco/eco1.mk`), runs `signoff run` on the
+partition, on the top and on the ECO's top, runs the project's own checks and
+simulations on both tops (`flow/signoff.mk`, `flow/sims.mk`) with their fault
+runs, and prints the figures (`scripts/figures.py`). From an empty build
+folder it took 1 hour 42 minutes at eight threads a stage on a 15-core machine (run
+clean-6); `make signoff NUM_THREADS=8` repeats a run exactly. `make final`
 builds the GDS of both levels under `build/`, which should be a link to a
 folder outside the checkout.
 
@@ -133,11 +171,13 @@ abstract (LEF, Liberty at SS, TT and FF), both GDS, both final netlists, one
 SPEF a level for all corners (the kit's RC rules hold one model), a plain SDC
 for each mode and level generated from `constraints/` by
 `flow/handoff_sdc.tcl` and read back against the committed SDC, and the
-hold-buffer split by class, level and instance. It then reads the views back:
+hold-buffer split by class, level and instance; the ECO's top gets the same
+top views and split under `build/handoff/gmpd_top_eco1/`. It then reads the
+views back:
 GDS and LEF against the die, and OpenSTA on the views for the slack of each
 port group in each mode. Each view depends on its inputs and generator, so a
-second run does nothing; the full run takes about 8 minutes at
-`NUM_THREADS=4`. The run the views come from is named once, in
+second run does nothing; the full run took 11 minutes at
+`NUM_THREADS=8` (run clean-6). The run the views come from is named once, in
 `doc/handoff_run.txt`. `doc/integration.rst` gives the figures of that run
 for chip integration.
 
@@ -156,6 +196,8 @@ GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `model/` | the Python reference model, its self-test and the vector generator |
 | `tests/cases/` | vectors generated by `model/make_vectors.py` |
 | `constraints/` | one SDC per level, serving the `func` and `shift` modes |
+| `eco/` | ECO 1: RTL and testbench patches, the layout script, its make rules and the picture script |
+| `designs/` | design files of the partition and of ECO 1's top, for sign-off |
 | `flow/` | one script per stage: synthesis, floorplan, power grid, placement with scan stitching, clock tree, route, ECO, extraction, final and GDS, abstract |
 | `scripts/` | the project's own checks, the figures summary and the worst-path excerpt for run records |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
