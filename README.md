@@ -127,9 +127,9 @@ Open, none of which is a sign-off item:
 - The specification had to follow the frozen RTL in one corner of lock
   acquisition: when lock is regained on the beat right after the one that
   ends it, no beat carries column index 255.
-- The ECO stage's clock-slew repair (sizing up or splitting a leaf) had no
-  slow clock pin to repair on runs clean-5 and clean-6, so that path has not run on a
-  design.
+- The clock-slew repair of the flow's post-route ECO stage (`flow/eco.tcl`,
+  sizing up or splitting a leaf) had no slow clock pin to repair on runs
+  clean-5 and clean-6, so that path has not run on a design.
 - The top has no timing view of its own; the hand-off gives its netlist, SPEF
   and SDC.
 - The mutant draw on release 1.1's RTL has no mutant in the new saturation
