@@ -42,12 +42,7 @@ $(ECO1_TOP)/5_eco1.odb: $(TOP)/6_final.odb $(TOP)/6_final.spef $(ECO1_TOP)/eco.s
 	$(call timed,$(ECO1_TOP),LEVEL=gmpd_top BUILD_DIR=$(ECO1_TOP) START_DB=$(TOP)/6_final.odb START_SPEF=$(TOP)/6_final.spef \
 	  SDC_FILE=$(SDC_gmpd_top) $(OPENROAD) $(ECO1_TOP)/logs/5_eco1.log eco/eco1.tcl)
 
-$(ECO1_TOP)/final.sha: FORCE
-	$(call checksum,flow/final.tcl flow/gds.py flow/platform.tcl flow/stage.tcl)
-
-$(addprefix $(ECO1_TOP)/6_final,.odb .def .v .lef .spef .gds) &: $(ECO1_TOP)/5_eco1.odb $(ECO1_TOP)/final.sha $(FINAL_INPUTS_gmpd_top)
-	$(call timed,$(ECO1_TOP),LEVEL=gmpd_top BUILD_DIR=$(ECO1_TOP) ROUTE_DB=$(ECO1_TOP)/5_eco1.odb \
-	  $(OPENROAD) $(ECO1_TOP)/logs/6_final.log flow/final.tcl)
+$(eval $(call final_rules,gmpd_top,gmpd_top_eco1,5_eco1.odb))
 
 eco1: $(ECO1_TOP)/5_eco1.odb
 eco1-final: $(ECO1_TOP)/6_final.gds

@@ -2,19 +2,20 @@
 
 final: $(PORT)/6_final.gds $(TOP)/6_final.gds
 
-# fill, final database and views, GDS
+# fill, final database and views, GDS; $(1) is the level, $(2) its build
+# folder and $(3) the routed database there
 define final_rules
-$(BUILD)/$(1)/final.sha: FORCE
+$(BUILD)/$(2)/final.sha: FORCE
 	$$(call checksum,flow/final.tcl flow/gds.py flow/platform.tcl flow/stage.tcl)
 
-$(addprefix $(BUILD)/$(1)/6_final,.odb .def .v .lef .spef .gds) &: $(BUILD)/$(1)/5_eco.odb $(BUILD)/$(1)/final.sha $(FINAL_INPUTS_$(1))
-	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTE_DB=$(BUILD)/$(1)/5_eco.odb \
-	  $(OPENROAD) $(BUILD)/$(1)/logs/6_final.log flow/final.tcl)
+$(addprefix $(BUILD)/$(2)/6_final,.odb .def .v .lef .spef .gds) &: $(BUILD)/$(2)/$(3) $(BUILD)/$(2)/final.sha $(FINAL_INPUTS_$(1))
+	$$(call timed,$(BUILD)/$(2),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(2) ROUTE_DB=$(BUILD)/$(2)/$(3) \
+	  $(OPENROAD) $(BUILD)/$(2)/logs/6_final.log flow/final.tcl)
 endef
 
 FINAL_INPUTS_gmpd_top := $(PORT)/6_final.gds $(PORT)/abstract/gmpd_port.lef
 
-$(foreach level,gmpd_port gmpd_top,$(eval $(call final_rules,$(level))))
+$(foreach level,gmpd_port gmpd_top,$(eval $(call final_rules,$(level),$(level),5_eco.odb)))
 
 # hand-off views
 # Built under $(BUILD)/handoff from a build that 'make signoff' has finished:
