@@ -49,80 +49,89 @@ define timed
 	@start=$$(date +%s) && $(2) && echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(1)/logs/stage_times.txt
 endef
 
-# partition and top, per level
+# partition and top, per level: $(1) is the build folder, $(2) the module.
+# LEVEL_ENV_$(1) names the folders of the partition and the top that the level
+# reads, and the tributary count of a derivative.
 define level_rules
-$(BUILD)/$(1)/synth.sha: FORCE
-	$$(call checksum,$(RTL_FILES) flow/synth.tcl flow/platform.tcl $(ABC_SCRIPT),$(RTL_FILES) $(CLOCK_PERIOD_PS))
+$(BUILD)/$(1)/synth.sha: $(SOURCES_$(1)) FORCE
+	$$(call checksum,$(RTL_FILES_$(1)) flow/synth.tcl flow/platform.tcl $(ABC_SCRIPT),$(RTL_FILES_$(1)) $(CLOCK_PERIOD_PS) $(LEVEL_ENV_$(1)))
 
 $(BUILD)/$(1)/floorplan.sha: FORCE
-	$$(call checksum,flow/floorplan.tcl flow/platform.tcl flow/stage.tcl)
+	$$(call checksum,flow/floorplan.tcl flow/platform.tcl flow/stage.tcl,$(LEVEL_ENV_$(1)))
 
 $(BUILD)/$(1)/pdn.sha: FORCE
-	$$(call checksum,flow/pdn.tcl flow/platform.tcl flow/stage.tcl)
+	$$(call checksum,flow/pdn.tcl flow/platform.tcl flow/stage.tcl,$(LEVEL_ENV_$(1)))
 
 $(BUILD)/$(1)/place_global.sha: FORCE
-	$$(call checksum,flow/place.tcl flow/scan.tcl flow/checks.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
+	$$(call checksum,flow/place.tcl flow/scan.tcl flow/checks.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(2)),$(SDC_$(2)) $(LEVEL_ENV_$(1)))
 
 $(BUILD)/$(1)/place.sha: FORCE
-	$$(call checksum,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/layout_image.py flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
+	$$(call checksum,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/layout_image.py flow/platform.tcl flow/stage.tcl $(SDC_$(2)),$(SDC_$(2)) $(LEVEL_ENV_$(1)))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.sha
-	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) RTL_FILES="$(RTL_FILES)" BLACK_BOXES="$(BLACK_BOXES_$(1))" \
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(2) BUILD_DIR=$$(@D) $(LEVEL_ENV_$(1)) RTL_FILES="$(RTL_FILES_$(1))" BLACK_BOXES="$(BLACK_BOXES_$(2))" \
 	  ABC_SCRIPT=$(ABC_SCRIPT) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) $(YOSYS) $$(@D)/logs/1_synth.log -c flow/synth.tcl)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/floorplan.sha $(FLOORPLAN_INPUTS_$(1))
-	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) $(OPENROAD) $$(@D)/logs/2_floorplan.log flow/floorplan.tcl)
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(2) BUILD_DIR=$$(@D) $(LEVEL_ENV_$(1)) $(OPENROAD) $$(@D)/logs/2_floorplan.log flow/floorplan.tcl)
 
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/pdn.sha
-	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) $(OPENROAD) $$(@D)/logs/3_pdn.log flow/pdn.tcl)
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(2) BUILD_DIR=$$(@D) $(LEVEL_ENV_$(1)) $(OPENROAD) $$(@D)/logs/3_pdn.log flow/pdn.tcl)
 
 $(BUILD)/$(1)/4_place_global.odb: $(BUILD)/$(1)/3_pdn.odb $(BUILD)/$(1)/place_global.sha $(PLACE_INPUTS_$(1))
-	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) PLACE_STEP=global $(OPENROAD) $$(@D)/logs/4_place_global.log flow/place.tcl)
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(2) BUILD_DIR=$$(@D) $(LEVEL_ENV_$(1)) SDC_FILE=$(SDC_$(2)) PLACE_STEP=global $(OPENROAD) $$(@D)/logs/4_place_global.log flow/place.tcl)
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_place_global.odb $(BUILD)/$(1)/place.sha
-	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) PLACE_STEP=detail $(OPENROAD) $$(@D)/logs/4_place.log flow/place.tcl)
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(2) BUILD_DIR=$$(@D) $(LEVEL_ENV_$(1)) SDC_FILE=$(SDC_$(2)) PLACE_STEP=detail $(OPENROAD) $$(@D)/logs/4_place.log flow/place.tcl)
 
 $(BUILD)/$(1)/cts.sha: FORCE
-	$$(call checksum,flow/cts.tcl flow/clock_balance.tcl flow/hold_delays.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
+	$$(call checksum,flow/cts.tcl flow/clock_balance.tcl flow/hold_delays.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(2)),$(SDC_$(2)) $(LEVEL_ENV_$(1)))
 
 $(BUILD)/$(1)/grt.sha: FORCE
-	$$(call checksum,flow/route.tcl flow/hold_delays.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
+	$$(call checksum,flow/route.tcl flow/hold_delays.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(2)),$(SDC_$(2)) $(LEVEL_ENV_$(1)))
 
 $(BUILD)/$(1)/route.sha: FORCE
-	$$(call checksum,flow/route.tcl flow/platform.tcl flow/stage.tcl)
+	$$(call checksum,flow/route.tcl flow/platform.tcl flow/stage.tcl,$(LEVEL_ENV_$(1)))
 
 $(BUILD)/$(1)/eco.sha: FORCE
-	$$(call checksum,flow/eco.tcl flow/hold_delays.tcl flow/extract.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(1)),$(SDC_$(1)))
+	$$(call checksum,flow/eco.tcl flow/hold_delays.tcl flow/extract.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(2)),$(SDC_$(2)) $(LEVEL_ENV_$(1)))
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/cts.sha
-	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) $(OPENROAD) $$(@D)/logs/5_cts.log flow/cts.tcl)
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(2) BUILD_DIR=$$(@D) $(LEVEL_ENV_$(1)) SDC_FILE=$(SDC_$(2)) $(OPENROAD) $$(@D)/logs/5_cts.log flow/cts.tcl)
 
 $(BUILD)/$(1)/5_grt.odb: $(BUILD)/$(1)/5_cts.odb $(BUILD)/$(1)/grt.sha
-	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) ROUTE_STEP=global $(OPENROAD) $$(@D)/logs/5_grt.log flow/route.tcl)
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(2) BUILD_DIR=$$(@D) $(LEVEL_ENV_$(1)) SDC_FILE=$(SDC_$(2)) ROUTE_STEP=global $(OPENROAD) $$(@D)/logs/5_grt.log flow/route.tcl)
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_grt.odb $(BUILD)/$(1)/route.sha
-	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) ROUTE_STEP=detail $(OPENROAD) $$(@D)/logs/5_route.log flow/route.tcl)
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(2) BUILD_DIR=$$(@D) $(LEVEL_ENV_$(1)) SDC_FILE=$(SDC_$(2)) ROUTE_STEP=detail $(OPENROAD) $$(@D)/logs/5_route.log flow/route.tcl)
 
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/eco.sha
-	$$(call timed,$(BUILD)/$(1),LEVEL=$(1) BUILD_DIR=$$(@D) SDC_FILE=$(SDC_$(1)) $(OPENROAD) $$(@D)/logs/5_eco.log flow/eco.tcl)
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(2) BUILD_DIR=$$(@D) $(LEVEL_ENV_$(1)) SDC_FILE=$(SDC_$(2)) $(OPENROAD) $$(@D)/logs/5_eco.log flow/eco.tcl)
 endef
 
+# partition views for the top, one session per corner; $(1) is the
+# partition's build folder
+define abstract_rules
+$(BUILD)/$(1)/abstract.sha: FORCE
+	$$(call checksum,flow/abstract.tcl flow/platform.tcl flow/stage.tcl $(SDC_gmpd_port),$(SDC_gmpd_port) $(LEVEL_ENV_$(1)))
+
+$(BUILD)/$(1)/abstract/gmpd_port.lef: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/abstract.sha
+	$$(call timed,$(BUILD)/$(1),LEVEL=gmpd_port BUILD_DIR=$(BUILD)/$(1) $(LEVEL_ENV_$(1)) SDC_FILE=$(SDC_gmpd_port) VIEW=lef $(OPENROAD) $(BUILD)/$(1)/logs/5_abstract_lef.log flow/abstract.tcl)
+
+$(BUILD)/$(1)/abstract/gmpd_port_%.lib: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/abstract.sha
+	$$(call timed,$(BUILD)/$(1),LEVEL=gmpd_port BUILD_DIR=$(BUILD)/$(1) $(LEVEL_ENV_$(1)) SDC_FILE=$(SDC_gmpd_port) VIEW=$$* $(OPENROAD) $(BUILD)/$(1)/logs/5_abstract_$$*.log flow/abstract.tcl)
+endef
+
+RTL_FILES_gmpd_port := $(RTL_FILES)
+RTL_FILES_gmpd_top := $(RTL_FILES)
 BLACK_BOXES_gmpd_top := gmpd_port
 FLOORPLAN_INPUTS_gmpd_port := $(TOP)/1_synth.v
 FLOORPLAN_INPUTS_gmpd_top := $(PORT)/abstract/gmpd_port.lef
 PLACE_INPUTS_gmpd_top := $(ABSTRACT)
 
-$(foreach level,gmpd_port gmpd_top,$(eval $(call level_rules,$(level))))
-
-# partition views for the top, one session per corner
-$(PORT)/abstract.sha: FORCE
-	$(call checksum,flow/abstract.tcl flow/platform.tcl flow/stage.tcl $(SDC_gmpd_port),$(SDC_gmpd_port))
-
-$(PORT)/abstract/gmpd_port.lef: $(PORT)/6_final.odb $(PORT)/abstract.sha
-	$(call timed,$(PORT),LEVEL=gmpd_port BUILD_DIR=$(PORT) SDC_FILE=$(SDC_gmpd_port) VIEW=lef $(OPENROAD) $(PORT)/logs/5_abstract_lef.log flow/abstract.tcl)
-
-$(PORT)/abstract/gmpd_port_%.lib: $(PORT)/6_final.odb $(PORT)/6_final.spef $(PORT)/abstract.sha
-	$(call timed,$(PORT),LEVEL=gmpd_port BUILD_DIR=$(PORT) SDC_FILE=$(SDC_gmpd_port) VIEW=$* $(OPENROAD) $(PORT)/logs/5_abstract_$*.log flow/abstract.tcl)
+$(eval $(call level_rules,gmpd_port,gmpd_port))
+$(eval $(call level_rules,gmpd_top,gmpd_top))
+$(eval $(call abstract_rules,gmpd_port))
 
 clean:
 	rm -rf $(PORT) $(TOP)
@@ -178,3 +187,4 @@ figures:
 	$(PYTHON_EXE) scripts/figures.py $(SIGNOFF_OUT) $(CHECK_REPORTS) | tee $(SIGNOFF_OUT)/figures.txt
 
 include eco/eco1.mk
+include flow/t10.mk

@@ -12,17 +12,22 @@ ECO1_RTL_FILES := $(patsubst $(RTL_DIR)/%,$(ECO1)/rtl/%,$(RTL_FILES))
 
 eco1-sources: $(ECO1)/applied
 
-$(ECO1)/sources.sha: FORCE
-	$(call checksum,$(ECO1_COPIED) $(ECO1_PATCHES),$(ECO1_COPIED) $(ECO1_PATCHES))
+# $(1) is the folder of a patched copy of rtl/ and tb/
+define patched_copy
+$(1)/sources.sha: FORCE
+	$$(call checksum,$(ECO1_COPIED) $(ECO1_PATCHES),$(ECO1_COPIED) $(ECO1_PATCHES))
 
-$(ECO1)/applied: $(ECO1)/sources.sha
-	rm -rf $(ECO1)/rtl $(ECO1)/tb
-	mkdir -p $(ECO1)
-	cp -r rtl tb $(ECO1)/
+$(1)/applied: $(1)/sources.sha
+	rm -rf $(1)/rtl $(1)/tb
+	mkdir -p $(1)
+	cp -r rtl tb $(1)/
 	for patch in $(ECO1_PATCHES); do \
-	  patch -d $(ECO1) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	  patch -d $(1) -p1 --no-backup-if-mismatch < $$$$patch || exit 1; \
 	done
-	cp $< $@
+	cp $$< $$@
+endef
+
+$(eval $(call patched_copy,$(ECO1)))
 
 # resynthesized patched RTL, for the equivalence check
 $(ECO1_TOP)/synth.sha: $(ECO1)/applied FORCE
@@ -42,6 +47,7 @@ $(ECO1_TOP)/5_eco1.odb: $(TOP)/6_final.odb $(TOP)/6_final.spef $(ECO1_TOP)/eco.s
 	$(call timed,$(ECO1_TOP),LEVEL=gmpd_top BUILD_DIR=$(ECO1_TOP) START_DB=$(TOP)/6_final.odb START_SPEF=$(TOP)/6_final.spef \
 	  SDC_FILE=$(SDC_gmpd_top) $(OPENROAD) $(ECO1_TOP)/logs/5_eco1.log eco/eco1.tcl)
 
+FINAL_INPUTS_gmpd_top_eco1 := $(FINAL_INPUTS_gmpd_top)
 $(eval $(call final_rules,gmpd_top,gmpd_top_eco1,5_eco1.odb))
 
 eco1: $(ECO1_TOP)/5_eco1.odb

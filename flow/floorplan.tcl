@@ -124,7 +124,11 @@ if {$level eq "gmpd_port"} {
   # and are left out of the top region's share, since counting them packed
   # the region too tightly to legalize.
   set core_area [expr {($cell_area + $macro_area) / $utilization}]
-  set summary [open [file dirname $build]/gmpd_top/1_synth_summary.txt]
+  set top_build [file dirname $build]/gmpd_top
+  if {[info exists ::env(TOP_BUILD)]} {
+    set top_build $::env(TOP_BUILD)
+  }
+  set summary [open $top_build/1_synth_summary.txt]
   set top_summary [dict create {*}[read $summary]]
   close $summary
   set sram [$db findMaster fakeram7_128x64]

@@ -8,8 +8,8 @@ define final_rules
 $(BUILD)/$(2)/final.sha: FORCE
 	$$(call checksum,flow/final.tcl flow/gds.py flow/platform.tcl flow/stage.tcl)
 
-$(addprefix $(BUILD)/$(2)/6_final,.odb .def .v .lef .spef .gds) &: $(BUILD)/$(2)/$(3) $(BUILD)/$(2)/final.sha $(FINAL_INPUTS_$(1))
-	$$(call timed,$(BUILD)/$(2),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(2) ROUTE_DB=$(BUILD)/$(2)/$(3) \
+$(addprefix $(BUILD)/$(2)/6_final,.odb .def .v .lef .spef .gds) &: $(BUILD)/$(2)/$(3) $(BUILD)/$(2)/final.sha $(FINAL_INPUTS_$(2))
+	$$(call timed,$(BUILD)/$(2),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(2) $(LEVEL_ENV_$(2)) ROUTE_DB=$(BUILD)/$(2)/$(3) \
 	  $(OPENROAD) $(BUILD)/$(2)/logs/6_final.log flow/final.tcl)
 endef
 

@@ -91,3 +91,25 @@ scripts-fault:
 	  $(STA_REPORT) scripts/hold_buffers.tcl > $(FAULT_DIR)/hold_buffers.txt 2>&1; then \
 	  echo "hold_buffers.tcl passed netlists without hold cells"; exit 1; fi
 	grep '^ERROR hold cells' $(FAULT_DIR)/hold_buffers.txt
+
+# Release 1.0's and 1.1's netlists must stay those of run clean-6 while the
+# derivative shares their sources. The fault run changes one character of a
+# copied netlist, and the comparison must name that file.
+NETLISTS_1X := runs/clean-6-netlists.sha256
+NETLISTS_1X_FILES := $(addprefix $(BUILD)/,$(shell sed -n 's/^[0-9a-f]\{64\}  //p' $(NETLISTS_1X)))
+NETLISTS_1X_FAULT := $(CHECK_REPORTS)/fault/netlists_1x
+
+.PHONY: netlists-1x netlists-1x-fault
+
+netlists-1x: $(NETLISTS_1X_FILES)
+	@mkdir -p $(CHECK_REPORTS)
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/$(NETLISTS_1X) 2>&1 | tee $(abspath $(CHECK_REPORTS))/netlists_1x.txt
+
+netlists-1x-fault: $(NETLISTS_1X_FILES)
+	rm -rf $(NETLISTS_1X_FAULT)
+	mkdir -p $(NETLISTS_1X_FAULT)
+	cd $(BUILD) && cp --parents $(NETLISTS_1X_FILES:$(BUILD)/%=%) $(abspath $(NETLISTS_1X_FAULT))/
+	sed -i '0,/wire /s//wire  /' $(NETLISTS_1X_FAULT)/gmpd_top/6_final.v
+	if (cd $(NETLISTS_1X_FAULT) && sha256sum --strict -c $(CURDIR)/$(NETLISTS_1X)) > $(NETLISTS_1X_FAULT)/check.txt 2>&1; then \
+	  cat $(NETLISTS_1X_FAULT)/check.txt; echo "the comparison passed a changed netlist"; exit 1; fi
+	grep -x 'gmpd_top/6_final.v: FAILED' $(NETLISTS_1X_FAULT)/check.txt

@@ -3,6 +3,9 @@ source flow/platform.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set partition_build [file dirname $build]/gmpd_port
+if {[info exists ::env(PARTITION_BUILD)]} {
+  set partition_build $::env(PARTITION_BUILD)
+}
 set_thread_count $::env(NUM_THREADS)
 file mkdir $build/reports
 source $platform_dir/liberty_suppressions.tcl

@@ -16,6 +16,9 @@ foreach master $macro_masters {
 
 # rtl
 set slang_args [list -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top]
+if {[info exists ::env(GMPD_TRIBUTARIES)]} {
+  lappend slang_args -D GMPD_TRIBUTARIES=$::env(GMPD_TRIBUTARIES)
+}
 foreach master $macro_masters {
   lappend slang_args --blackboxed-module $master
 }

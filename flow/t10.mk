@@ -1,0 +1,38 @@
+# Derivative with ten tributaries (release 2.0)
+# Both levels build from a copy of rtl/ and tb/ with ECO 1's patches applied,
+# which gives release 1.1's saturating error counters, and with the package's
+# tributary count set to ten. The stage scripts are release 1.x's; the
+# folders and the count reach them through LEVEL_ENV.
+T10 := $(BUILD)/t10
+T10_PORT := $(BUILD)/gmpd_port_t10
+T10_TOP := $(BUILD)/gmpd_top_t10
+T10_ABSTRACT := $(T10_PORT)/abstract/gmpd_port.lef $(addprefix $(T10_PORT)/abstract/gmpd_port_,slow.lib typical.lib fast.lib)
+T10_RTL_FILES := $(patsubst $(RTL_DIR)/%,$(T10)/rtl/%,$(RTL_FILES))
+T10_ENV := GMPD_TRIBUTARIES=10 PARTITION_BUILD=$(T10_PORT) TOP_BUILD=$(T10_TOP)
+
+$(eval $(call patched_copy,$(T10)))
+
+LEVEL_ENV_gmpd_port_t10 := $(T10_ENV)
+LEVEL_ENV_gmpd_top_t10 := $(T10_ENV)
+SOURCES_gmpd_port_t10 := $(T10)/applied
+SOURCES_gmpd_top_t10 := $(T10)/applied
+RTL_FILES_gmpd_port_t10 := $(T10_RTL_FILES)
+RTL_FILES_gmpd_top_t10 := $(T10_RTL_FILES)
+FLOORPLAN_INPUTS_gmpd_port_t10 := $(T10_TOP)/1_synth.v
+FLOORPLAN_INPUTS_gmpd_top_t10 := $(T10_PORT)/abstract/gmpd_port.lef
+PLACE_INPUTS_gmpd_top_t10 := $(T10_ABSTRACT)
+FINAL_INPUTS_gmpd_top_t10 := $(T10_PORT)/6_final.gds $(T10_PORT)/abstract/gmpd_port.lef
+
+$(eval $(call level_rules,gmpd_port_t10,gmpd_port))
+$(eval $(call level_rules,gmpd_top_t10,gmpd_top))
+$(eval $(call abstract_rules,gmpd_port_t10))
+$(eval $(call final_rules,gmpd_port,gmpd_port_t10,5_eco.odb))
+$(eval $(call final_rules,gmpd_top,gmpd_top_t10,5_eco.odb))
+
+.PHONY: t10-sources t10-synth t10-place t10-abstract t10-final
+
+t10-sources: $(T10)/applied
+t10-synth: $(T10_PORT)/1_synth.v $(T10_TOP)/1_synth.v
+t10-place: $(T10_PORT)/4_place.odb $(T10_TOP)/4_place.odb
+t10-abstract: $(T10_ABSTRACT)
+t10-final: $(T10_PORT)/6_final.gds $(T10_TOP)/6_final.gds
