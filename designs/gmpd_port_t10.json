@@ -1,0 +1,109 @@
+{
+  "top": "gmpd_port",
+  "files": [
+    "build/t10/rtl/gmpd_pkg.sv",
+    "build/t10/rtl/gmpd_port.sv",
+    "build/t10/rtl/line_write.sv",
+    "build/t10/rtl/cross_fifo.sv",
+    "build/t10/rtl/frame_track.sv",
+    "build/t10/rtl/slot_calendar.sv",
+    "build/t10/rtl/overhead.sv",
+    "build/t10/rtl/sigma_delta.sv",
+    "build/t10/rtl/byte_steer.sv",
+    "build/t10/rtl/eb_write.sv",
+    "build/t10/rtl/elastic_buffer.sv",
+    "build/t10/rtl/phase_acc.sv",
+    "build/t10/rtl/readout.sv",
+    "build/t10/rtl/port_status.sv",
+    "build/t10/rtl/gmpd_fifo_ram.sv",
+    "build/t10/rtl/gmpd_eb_ram.sv",
+    "build/t10/rtl/gmpd_clock_gate.sv",
+    "build/t10/rtl/gmpd_sync.sv",
+    "build/t10/rtl/gmpd_reset_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.9542,
+      "target_ns": 0.9542
+    },
+    {
+      "port": "line_clk",
+      "period_ns": 1.14479,
+      "target_ns": 1.14479
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "line_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gmpd_tb",
+    "instance": "dut.u_port0",
+    "files": [
+      "build/t10/rtl/gmpd_top.sv",
+      "build/t10/rtl/apb_slave.sv",
+      "build/t10/rtl/loop_filter.sv",
+      "build/t10/rtl/counters.sv",
+      "build/t10/rtl/sram_clear.sv",
+      "build/t10/rtl/gmpd_sp_ram.sv",
+      "build/t10/tb/gmpd_tb_pkg.sv",
+      "build/t10/tb/gmpd_tb_clock.sv",
+      "build/t10/tb/gmpd_tb_line_source.sv",
+      "build/t10/tb/gmpd_tb_switch.sv",
+      "build/t10/tb/gmpd_tb_apb.sv",
+      "build/t10/tb/gmpd_tb_scoreboard.sv",
+      "build/t10/tb/gmpd_tb_replay.sv",
+      "build/t10/tb/gmpd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=model",
+      "+test=traffic_events",
+      "+test=resets",
+      "+test=counter_saturation"
+    ],
+    "defines": {
+      "GMPD_TRIBUTARIES": "10"
+    }
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/gmpd_model.py",
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/gmpd_port.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ITU-T G.709, Interfaces for the optical transport network"
+    ]
+  },
+  "defines": {
+    "GMPD_TRIBUTARIES": "10"
+  }
+}
