@@ -23,6 +23,12 @@ routed top. The two releases differ only in the error counters (Top,
 Counters). Ports, registers, addresses, latencies and the rules where requests
 meet are the same in both.
 
+Release 2.0 is the same design at ten tributaries a port, with release 1.1's
+error counters. The tributary count is set when the design is built, by the
+define ``GMPD_TRIBUTARIES`` that ``gmpd_pkg`` reads (6 when it is not given).
+Units, ports, clocks, modes, budgets and targets are those of release 1.x.
+Where a figure follows the tributary count, it is given at six and at ten.
+
 Clocks, modes and resets
 ------------------------
 
@@ -128,10 +134,13 @@ Behaviour during each reset alone:
 Port partition
 --------------
 
-The partition is sized by ``TRIBUTARIES`` in ``gmpd_pkg`` (6 to 10), which is
-set to 6 after the first synthesis (run record "Sizing of the port partition"), so
-a port carries six ODU2 (60.2 Gb/s). Tributary
-numbers run from 0 to ``TRIBUTARIES`` - 1, and number 15 means no tributary.
+The partition is sized by ``TRIBUTARIES`` in ``gmpd_pkg`` (6 to 10), which
+takes the value of ``GMPD_TRIBUTARIES``. Releases 1.0 and 1.1 use 6, chosen
+after the first synthesis (run record "Sizing of the port partition"), so a
+port carries six ODU2 (60.2 Gb/s). Release 2.0 uses 10, which fills all 80
+slots, so a port carries ten ODU2 (100.4 Gb/s) and the block 40 (401.5 Gb/s).
+Tributary numbers run from 0 to ``TRIBUTARIES`` - 1, and number 15 means no
+tributary.
 
 ODU4 stream at the line port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,14 +325,23 @@ bytes start the cleared assembly word. A data word then waits in its holding
 word for its bank's write port. A stuff word is dropped.
 
 Bank 0 holds the even tributaries and bank 1 the odd ones, 24 words each at row
-``24 * (t / 2)`` upward. Each bank writes one word a cycle and serves the
-waiting holding words in tributary order.
+``24 * (t / 2)`` upward. A bank has 128 rows, of which 72 are used at six
+(three tributaries) and 120 at ten (five tributaries). Each bank writes one
+word a cycle (67 Gb/s) and serves the waiting holding words in tributary
+order. Its tributaries bring 30.1 Gb/s at six and 50.2 Gb/s at ten.
 
 The latency from a FIFO read to the elastic-buffer write is at most seven core
 cycles: read at cycle 0, beat register at 1, holding word loaded at 2, bank
-write at cycle 3 to 7. A bank serves at most five tributaries and a round lasts
-at least five beats, so a holding word is written before it is loaded again.
-The testbench asserts the bound on every word.
+write at cycle 3 to 7. Every word closes at slot 80, so when every word is data
+all holding words of a bank load together at cycle 2 and are written one a
+cycle. At six the three words of a bank are written at cycles 3 to 5. At ten
+the five words are written at cycles 3 to 7, which spends the bound exactly.
+Byte steering must therefore close in its two stages, and a third steering
+stage is allowed only if ``eb_write`` takes the cycle back. A round lasts at
+least five beats, so a holding word is written no later than the edge that
+loads it again, and at ten the last word of a bank is written on that edge.
+The testbench asserts the bound on every word and counts each word's age from
+its FIFO read.
 
 Readout
 ~~~~~~~
@@ -334,9 +352,9 @@ tributary's increment every core cycle. A carry out makes one 16-byte beat due
 that has a credit and at least two words, reads the two words from its bank on
 two consecutive cycles, and sends the beat (first word in ``sw_data[127:64]``)
 with ``sw_valid`` and ``sw_trib``. Bank 0 and bank 1 alternate, so a beat can
-leave every cycle. A due beat whose tributary has no credit is kept in a count
-of up to 255 due beats and sent when credit returns. It never holds up another
-tributary.
+leave every cycle (134 Gb/s, against 100.4 Gb/s at ten). A due beat whose
+tributary has no credit is kept in a count of up to 255 due beats and sent
+when credit returns. It never holds up another tributary.
 
 An ODU2 writes about 0.150 words a core cycle, so a tributary running at its
 target fill of 12 words absorbs a credit stall of about 80 core cycles. A
@@ -381,12 +399,13 @@ Status, increments and event flushes
 Every 8 core cycles ``port_status`` takes the next tributary number in turn
 (0 to ``TRIBUTARIES`` - 1) and, when that tributary is enabled, sends its record
 on the ``st_`` bus: phase error, hold bit, current Cm and CnD. A tributary's
-record therefore comes at most once every 8 x ``TRIBUTARIES`` cycles (48 at the
-smallest size), and the loop filter's read-modify-write of a state row must
+record therefore comes at most once every 8 x ``TRIBUTARIES`` cycles (48 at
+six, 80 at ten), and the loop filter's read-modify-write of a state row must
 take fewer cycles than that. The interval is 8 because the filter state is in
-one single-port SRAM: each record takes a read and a write, so the filter
+one single-port SRAM. Each record takes a read and a write, so the filter
 serves one record every two cycles, and four ports at one record every 8
-cycles fill exactly that. The top answers
+cycles fill exactly that. The interval does not follow the tributary count,
+so the filter's load is the same at six and at ten. The top answers
 with the tributary's next increment on the ``inc_`` bus some cycles later, and
 the partition applies it two cycles after ``inc_valid`` at its port (an input
 register, then the increment register). Until its first increment a tributary's
@@ -399,7 +418,7 @@ the ``ev_`` bus when it is not zero, and an event in the same cycle is kept.
 Flushes run through the tributaries in order and, within one, through the
 kinds 0 to 5. The full scan takes 576 cycles at 6 tributaries and 960 at 10,
 in which a tributary writes at most 192 words, so the local counters do not
-wrap.
+wrap. Each kind of a tributary is thus flushed once every 960 cycles at ten.
 
 Top
 ---
@@ -418,10 +437,19 @@ filter-state SRAM, and writes back the new state:
    increment    = feed_forward + error * KP + (integral >> 4)
 
 The filter starts an SRAM read at most every other cycle and writes the row
-back 5 cycles after its read, so it serves one record every two cycles. From
-partition port to partition port an increment follows its record by 10 to 11
-cycles. On hold the integral is not written back. A gain written during
-traffic applies to the first record that enters the filter after the write.
+back 5 cycles after its read, so it serves one record every two cycles. The
+state row of a tributary is 16 x port + tributary, 24 rows at six and 40 at
+ten. Four ports, each with one record every 8 cycles, use every read turn. A
+record waits in its port's hold for the records of other ports taken before it
+and is taken before its port presents the next one. At most three records lie
+between their state read and write-back, and the next record of the same
+tributary comes 48 cycles later at six and 80 at ten, so it reads the row that
+the previous record wrote. From partition port to partition port an increment
+follows its record by 10 or 11 cycles when no other port's record waits, and by
+up to 17 when it is taken after those of the other three ports.
+
+On hold the integral is not written back. A gain written during traffic
+applies to the first record that enters the filter after the write.
 The products are formed in full width. The integral is a signed 32-bit value
 that saturates, and the increment saturates to the range 0 to 2^32 - 1. On
 hold the old integral is used and the proportional term is zero. The gains
@@ -441,7 +469,14 @@ counters wrap. An error counter saturates instead. A flush that would take it
 past 0xFFFF writes 0xFFFF, and a counter at 0xFFFF stays there until the SRAM
 clear walk after the next core reset. Each of the four error counters
 saturates on its own. In release 1.0 the error counters wrap like the traffic
-counters.
+counters. Release 2.0 saturates them as release 1.1 does.
+
+Port k uses rows 16k to 16k + 5 at six and 16k to 16k + 9 at ten, 24 and 40
+rows in all. The other rows are written only by the SRAM clear walk. Each port
+flushes at most once every 16 cycles, so the four ports bring at most four
+read-modify-writes in 16 cycles. Even when all four fall on one SRAM they take
+8 of its 16 cycles, and every flush is taken before its port sends the next.
+The load is the same at six and at ten.
 
 At the counter SRAMs a write-back goes first, then an APB read, then the read
 of a new flush. A flush to a row whose read-modify-write is in flight waits for
