@@ -3,9 +3,12 @@ Ennadai-GMPD interface
 
 This reference gives every port and register of the top (``gmpd_top``) and of
 the port partition (``gmpd_port``), and the outcome wherever two requests can
-meet on one address or resource, for releases 1.0 and 1.1. The two releases
-differ only in the error fields of the counter registers. Behaviour of the
-data path is in the Ennadai-GMPD specification.
+meet on one address or resource, for releases 1.0, 1.1 and 2.0. Releases 1.0
+and 1.1 differ only in the error fields of the counter registers. Release 2.0
+has release 1.1's counters and ten tributaries a port where release 1.x has
+six, which changes the tributary numbers on the switch interface and the
+tributary rows of the register map. Every port, width and budget is the same
+in all three. Behaviour of the data path is in the Ennadai-GMPD specification.
 
 Top ports
 ---------
@@ -95,7 +98,7 @@ the edge at the ``line<k>_clk`` pin.
      - 4
      - core
      - 45%
-     - tributary of the beat
+     - tributary of the beat, bit 3 held low at six
    * - ``sw<k>_ready``
      - out
      - 1
@@ -113,7 +116,7 @@ the edge at the ``line<k>_clk`` pin.
      - 4
      - core
      - 45%
-     - tributary of the returned credit
+     - tributary of the returned credit, ignored above the last tributary
    * - ``apb_clk``
      - in
      - 1
@@ -289,6 +292,14 @@ Credits presented while ``sw<k>_ready`` is low are ignored. A credit returned
 in the same cycle as a beat of the same tributary is sent is counted, so the
 count is unchanged.
 
+``sw<k>_trib`` carries tributaries 0 to 5 at six, where bit 3 is held low, and
+0 to 9 at ten, where bit 3 is live. The port compares all four bits of
+``sw<k>_credit_trib``, so credits for tributaries 6 to 9 are accepted at ten,
+and a credit numbered above the last tributary (6 to 15 at six, 10 to 15 at
+ten) is ignored at either count. Bit 3 of ``sw<k>_trib`` is a constant at six
+and has no budget there. Every other switch bit, ``sw<k>_credit_trib[3]``
+included, keeps its budget at both counts.
+
 Register map
 ------------
 
@@ -372,12 +383,14 @@ SRAMs completes with ``apb_pslverr`` at 1, writes nothing and reads 0.
      - ``SLOT[k][s]``
      - RW
      - 0
-     - slot s + 1 (s = 0 to 79): bit 7 valid, bits 6 to 3 tributary, bits 2 to 0 byte index
+     - slot s + 1 (s = 0 to 79): bit 7 valid, bits 6 to 3 tributary, bits 2 to 0 byte index.
+       A valid slot that names a tributary above the last carries no byte
    * - 0x940 + 0x200k
      - ``TRIB_ENABLE[k]``
      - RW
      - 0
-     - bit t enables tributary t
+     - bit t enables tributary t (bits 5 to 0 at six, 9 to 0 at ten). Higher
+       bits are ignored and read 0
    * - 0x944 + 0x200k
      - ``PORT_STATUS[k]``
      - RO
@@ -389,8 +402,44 @@ SRAMs completes with ``apb_pslverr`` at 1, writes nothing and reads 0.
      - 0
      - bits 13 to 0 Cm in use, bits 23 to 14 CnD in use, bit 24 hold, bit 25 a Cm has been accepted
 
-``WORDS`` and ``BEATS`` wrap in both releases. The error fields saturate as
+``WORDS`` and ``BEATS`` wrap in every release. The error fields saturate as
 given in the Ennadai-GMPD specification, Counters.
+
+The counter registers and ``TRIB_STATUS`` have one row for each tributary of
+a port, so their range follows the tributary count. Rows 6 to 9 of each port
+exist only at ten. In the counter SRAMs they add 16 rows, for 40 tributary
+rows in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows of port k
+     - six tributaries (releases 1.0, 1.1)
+     - ten tributaries (release 2.0)
+   * - tributaries t
+     - 0 to 5
+     - 0 to 9
+   * - counter rows r = 16k + t
+     - 16k to 16k + 5, 24 in all
+     - 16k to 16k + 9, 40 in all
+   * - counter addresses
+     - 0x400 + 0x100k to 0x45C + 0x100k
+     - 0x400 + 0x100k to 0x49C + 0x100k
+   * - counter addresses above the last tributary
+     - 0x460 + 0x100k to 0x4FC + 0x100k
+     - 0x4A0 + 0x100k to 0x4FC + 0x100k
+   * - ``TRIB_STATUS[k][t]``
+     - 0x980 + 0x200k to 0x994 + 0x200k
+     - 0x980 + 0x200k to 0x9A4 + 0x200k (rows 6 to 9 at 0x998 to 0x9A4)
+   * - ``TRIB_STATUS`` addresses above the last tributary
+     - 0x998 + 0x200k to 0x9FC + 0x200k
+     - 0x9A8 + 0x200k to 0x9FC + 0x200k
+
+An address above the last tributary is unmapped at that count. An access to
+it completes with ``apb_pslverr`` at 1, writes nothing, reads 0 and reaches
+neither the counter SRAMs nor the partition. Counter SRAM rows above the last
+tributary of each port, and rows 64 to 127, are written only by the SRAM clear
+walk.
 
 The partition's window is ``cfg_addr`` = (``apb_paddr`` - 0x800 - 0x200k) / 4.
 ``IRQ_STATUS`` bit k is set on the fall of ``PORT_STATUS[k]`` bit 1, which the
@@ -424,7 +473,7 @@ Where requests meet
    * - filter-state row
      - two records of one tributary
      - a record of a tributary comes at most once every 8 x ``TRIBUTARIES``
-       cycles (48 at the smallest size), longer than the filter pipeline, so
+       cycles (48 at six, 80 at ten), longer than the filter pipeline, so
        the second record reads the first one's state
    * - tributary credits
      - a credit return and a beat of the same tributary in one cycle
