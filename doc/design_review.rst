@@ -215,6 +215,51 @@ are named by their ``+test`` argument.
        is enabled, so no flush can meet them (``runs/eco1-function.rst``).
      - ``+test=counter_saturation`` on the RTL and, in sign-off's gatesim, on
        the ECO's synthesized and final netlists (run clean-6).
+   * - R18
+     - At ten tributaries a bank serves five. When every word is data, the
+       five holding words of a bank load together at cycle 2 and are written
+       at cycles 3 to 7, so the seven-cycle bound has no spare cycle, and a
+       third steering stage moves the writes to 4 to 8. The assertion started
+       each word's age at 3 when its holding word loaded, whatever the depth
+       of the pipeline ahead of it, so it would still pass at a real 8 cycles.
+     - serious
+     - Byte steering closes in its two stages. A third stage is allowed only
+       with the cycle taken back in ``eb_write``. The assertion counts each
+       word's age from its FIFO read (specification, Byte steering and
+       elastic-buffer write).
+     - ``+test=full_load`` at ten, with all 80 slots mapped, every word data
+       and no idle line cycle, which prints the worst write age (at most 7).
+       The sign-off fault ``extra_steer_stage``
+       (``tests/faults/extra_steer_stage.patch``) adds one steering stage, and
+       the bench must fail on it.
+   * - R19
+     - Saturation as a build-time choice inside one RTL would change
+       ``rtl/counters.sv``. Release 1.1 is built by applying ECO 1's RTL patch
+       to a copy of that file, so the patch would no longer apply and release
+       1.1 could not be built again.
+     - serious
+     - ``rtl/counters.sv`` and ECO 1's patches stay as release 1.1 built them.
+       The derivative's build applies both patches to its own copy, and the
+       tributary count is the define ``GMPD_TRIBUTARIES``, which ``gmpd_pkg``
+       reads and which is 6 when it is not given.
+     - ``make signoff`` from an empty build folder through releases 1.0, 1.1
+       and 2.0. ``make netlists-1x`` compares the synthesized and final
+       netlists of 1.0 and 1.1 with the checksums of run clean-6
+       (``runs/clean-6-netlists.sha256``). ``+test=counter_saturation``
+       passes at ten.
+   * - R20
+     - At six bit 3 of ``sw<k>_trib`` is held low. ``readout`` compares all
+       four bits of a credit's tributary number, so a credit numbered 8 to 15
+       must still be ignored, and bit 3 of ``sw<k>_credit_trib`` decides that.
+       A case analysis on that input to match the output would leave it
+       untimed.
+     - minor
+     - The case analysis on ``sw<k>_trib[3]`` at six is the only constraint
+       that follows the tributary count. The top SDC applies it when
+       ``GMPD_TRIBUTARIES`` is 8 or less, and the credit inputs keep their
+       budget at both counts (interface, Switch protocol).
+     - Sign-off timing and the hand-off SDC at six and at ten, with the credit
+       inputs timed.
    * - C1
      - After a line outage the phase error no longer matches the buffer fill.
        A tributary holds 12 words when its line is reset for 1 µs. About 78
