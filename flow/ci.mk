@@ -11,18 +11,26 @@ ci:
 	$(MAKE) -k ci-function ci-place ci-early ci-floorplan
 
 # bench and coverage on the RTL, then mutants, then the ECO 1 bench on the
-# patched copy
+# patched copy, then the ten-tributary derivative's bench, coverage and mutants
 ci-function:
 	signoff run signoff/gmpd_port.toml --only lock,design -j $(NUM_THREADS) --out $(CI_OUT)/port_design
 	signoff run signoff/gmpd_top.toml --only lock,design,bench,coverage -j $(NUM_THREADS) --out $(CI_OUT)/top_function
 	signoff run signoff/gmpd_top.toml --only mutants -j $(NUM_THREADS) --out $(CI_OUT)/top_mutants
 	$(MAKE) eco1-sources
 	signoff run signoff/gmpd_top_eco1.toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_OUT)/eco1_function
+	$(MAKE) t10-sources
+	signoff run signoff/gmpd_port_t10.toml --only lock,design,bench -j $(NUM_THREADS) --out $(CI_OUT)/port_t10_function
+	signoff run signoff/gmpd_top_t10.toml --only lock,design,bench,coverage -j $(NUM_THREADS) --out $(CI_OUT)/top_t10_function
+	signoff run signoff/gmpd_top_t10.toml --only mutants -j $(NUM_THREADS) --out $(CI_OUT)/top_t10_mutants
 
-# constraints and taps, on the placed partition and the synthesized top
+# constraints and taps, on the placed partition and the synthesized top, and
+# on the derivative's synthesized levels
 ci-early: $(BUILD)/gmpd_port/4_place_global.odb $(BUILD)/gmpd_top/1_synth.v
 	signoff run signoff/gmpd_port.toml --early $(BUILD)/gmpd_port/4_place_global.odb -j $(NUM_THREADS) --out $(CI_OUT)/port_early
 	signoff run signoff/gmpd_top.toml --early $(BUILD)/gmpd_top/1_synth.v -j $(NUM_THREADS) --out $(CI_OUT)/top_early
+	$(MAKE) t10-synth
+	signoff run signoff/gmpd_port_t10.toml --early $(BUILD)/gmpd_port_t10/1_synth.v -j $(NUM_THREADS) --out $(CI_OUT)/port_t10_early
+	signoff run signoff/gmpd_top_t10.toml --early $(BUILD)/gmpd_top_t10/1_synth.v -j $(NUM_THREADS) --out $(CI_OUT)/top_t10_early
 
 ci-floorplan: check-floorplan-port check-floorplan-fault
 

@@ -36,3 +36,36 @@ t10-synth: $(T10_PORT)/1_synth.v $(T10_TOP)/1_synth.v
 t10-place: $(T10_PORT)/4_place.odb $(T10_TOP)/4_place.odb
 t10-abstract: $(T10_ABSTRACT)
 t10-final: $(T10_PORT)/6_final.gds $(T10_TOP)/6_final.gds
+
+# sign-off of both derivative levels, beside release 1.x's
+T10_CHECK_REPORTS := $(CHECK_REPORTS)/t10
+
+.PHONY: signoff-t10 signoff-port-t10 signoff-top-t10 own-checks-layout-t10 own-checks-t10
+
+signoff-t10: signoff-port-t10 signoff-top-t10 own-checks-layout-t10 own-checks-t10
+
+signoff-port-t10: $(T10_PORT)/6_final.gds $(T10_ABSTRACT) $(T10)/applied
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/gmpd_port_t10.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/gmpd_port_t10 2>&1 | tee $(SIGNOFF_LOGS)/gmpd_port_t10.log; \
+	  echo $$? > $(SIGNOFF_LOGS)/gmpd_port_t10.status
+
+signoff-top-t10: $(T10_TOP)/6_final.gds $(T10)/applied signoff-port-t10
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/gmpd_top_t10.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/gmpd_top_t10 2>&1 | tee $(SIGNOFF_LOGS)/gmpd_top_t10.log; \
+	  echo $$? > $(SIGNOFF_LOGS)/gmpd_top_t10.status
+
+# scan and reset simulations on the derivative's final netlists
+own-checks-layout-t10: $(T10_PORT)/6_final.v $(T10_TOP)/6_final.v
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) -k -j3 sims SIM_BUILD=$(BUILD)/sims/t10 PORT_NETLIST=$(T10_PORT)/6_final.v TOP_NETLIST=$(T10_TOP)/6_final.v \
+	  PORT_CHAINS=$(T10_PORT)/reports/scan_chains.txt TOP_CHAINS=$(T10_TOP)/reports/scan_chains.txt \
+	  2>&1 | tee $(SIGNOFF_LOGS)/own_checks_layout_t10.log
+
+# flat timing, clock trees, level areas and hold buffers, read on the
+# derivative's sign-off netlists and parasitics
+own-checks-t10: signoff-top-t10
+	GMPD_TRIBUTARIES=10 $(MAKE) -k -j2 flat-timing clock-tree level-area hold-buffers CHECK_REPORTS=$(T10_CHECK_REPORTS) \
+	  FINAL_PORT_NETLIST=$(SIGNOFF_OUT)/gmpd_port_t10/layout/final.v FINAL_PORT_PARASITICS=$(SIGNOFF_OUT)/gmpd_port_t10/parasitics \
+	  FINAL_TOP_NETLIST=$(SIGNOFF_OUT)/gmpd_top_t10/layout/final.v FINAL_TOP_PARASITICS=$(SIGNOFF_OUT)/gmpd_top_t10/parasitics \
+	  FINAL_PORT_DATABASE=$(T10_PORT)/6_final.odb FINAL_TOP_DATABASE=$(T10_TOP)/6_final.odb RTL_DIR=$(T10)/rtl \
+	  2>&1 | tee $(SIGNOFF_LOGS)/own_checks_t10.log
