@@ -139,8 +139,10 @@ clean:
 -include flow/ci.mk
 include flow/sims.mk flow/handoff.mk flow/signoff.mk
 
-# Whole sign-off: both levels to GDS, the command on the partition and then on
-# the top, the project's own checks and simulations, then the figures. Every
+# Whole sign-off: both levels of release 1.0, ECO 1's top and both levels of
+# the derivative to GDS, the command on each partition and then on its top,
+# the project's own checks and simulations, the comparison of release 1.x's
+# netlists with run clean-6's, then the figures. Every
 # step runs even after another has failed, and the target fails if any did.
 # The top is built while the command runs on the partition, and the
 # simulations, which read only the netlists, run beside the command on the
@@ -157,8 +159,9 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(SIGNOFF_LOGS)/*.status
 	$(MAKE) -k -j6 signoff-port signoff-top own-checks-layout own-checks \
-	  signoff-eco1 own-checks-layout-eco1 own-checks-eco1; status=$$?; \
-	  for level in gmpd_port gmpd_top gmpd_top_eco1; do \
+	  signoff-eco1 own-checks-layout-eco1 own-checks-eco1 netlists-1x netlists-1x-fault \
+	  signoff-port-t10 signoff-top-t10 own-checks-layout-t10 own-checks-t10; status=$$?; \
+	  for level in gmpd_port gmpd_top gmpd_top_eco1 gmpd_port_t10 gmpd_top_t10; do \
 	    code=$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null || echo missing); \
 	    echo "signoff run $$level: exit $$code"; [ "$$code" = 0 ] || status=1; \
 	  done; \

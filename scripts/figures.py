@@ -4,7 +4,7 @@ import json
 import sys
 from pathlib import Path
 
-LEVELS = ("gmpd_port", "gmpd_top", "gmpd_top_eco1")
+LEVELS = ("gmpd_port", "gmpd_top", "gmpd_top_eco1", "gmpd_port_t10", "gmpd_top_t10")
 FIGURES = (
     "setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "clock_skew_ns", "port_skew_ns",
     "clock_slew_ps", "placed_cells", "cell_area_um2", "utilisation_pct", "router_violations",
@@ -34,7 +34,8 @@ def main():
             if name in report["figures"]:
                 print(f"  {name} {report['figures'][name]}")
 
-    for title, folder in (("own checks", reports_dir), ("own checks, ECO 1 top", reports_dir / "eco1")):
+    for title, folder in (("own checks", reports_dir), ("own checks, ECO 1 top", reports_dir / "eco1"),
+                          ("own checks, derivative", reports_dir / "t10")):
         print(f"{title}:")
         for report_path in sorted(folder.glob("*.txt")):
             for line in report_path.read_text().splitlines():

@@ -31,8 +31,8 @@ def main():
     run = sys.argv[2]
     print(f"Worst paths of run {run}, from sign-off's timing reports (func mode),")
     print("written by scripts/worst_paths.py: the path of least slack in setup.rpt")
-    print("at SS and in hold.rpt at FF, for each level and ECO 1's top.")
-    for level in ("gmpd_port", "gmpd_top", "gmpd_top_eco1"):
+    print("at SS and in hold.rpt at FF, for each level, ECO 1's top and the derivative's levels.")
+    for level in ("gmpd_port", "gmpd_top", "gmpd_top_eco1", "gmpd_port_t10", "gmpd_top_t10"):
         for corner, check in (("SS", "setup"), ("FF", "hold")):
             print(f"\n===== {level}, {check}, {corner}")
             print(worst_path(signoff_dir / level / "timing" / "func" / corner / f"{check}.rpt"))
