@@ -53,6 +53,8 @@ set typical [sta::find_scene typical]
 
 # register and macro clock pins over 55 ps of slew at the typical corner, by
 # net; the partitions' clock pins are left out
+# Nets go by their database names, which escape the brackets of generate
+# blocks, since findNet does not match the timer's unescaped names.
 proc slow_clock_pins {} {
   global typical
   sta::worst_slack_cmd max
@@ -62,7 +64,7 @@ proc slow_clock_pins {} {
     if {[[[$iterm getInst] getMaster] getName] eq "gmpd_port"} continue
     set vertex [lindex [$pin vertices] 0]
     if {[$vertex slew_scenes_string rise $typical max 0 2] > 55.0} {
-      dict lappend slow [get_full_name [get_nets -of_objects $pin]] $pin
+      dict lappend slow [[$iterm getNet] getName] $pin
     }
   }
   return $slow
