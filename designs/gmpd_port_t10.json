@@ -74,7 +74,8 @@
       "+test=model",
       "+test=traffic_events",
       "+test=resets",
-      "+test=counter_saturation"
+      "+test=counter_saturation",
+      "+test=full_load"
     ],
     "defines": {
       "GMPD_TRIBUTARIES": "10"
