@@ -12,22 +12,22 @@ ECO1_RTL_FILES := $(patsubst $(RTL_DIR)/%,$(ECO1)/rtl/%,$(RTL_FILES))
 
 eco1-sources: $(ECO1)/applied
 
-# $(1) is the folder of a patched copy of rtl/ and tb/
+# $(1) is the folder of a patched copy of rtl/ and tb/, $(2) the patches
 define patched_copy
 $(1)/sources.sha: FORCE
-	$$(call checksum,$(ECO1_COPIED) $(ECO1_PATCHES),$(ECO1_COPIED) $(ECO1_PATCHES))
+	$$(call checksum,$(ECO1_COPIED) $(2),$(ECO1_COPIED) $(2))
 
 $(1)/applied: $(1)/sources.sha
 	rm -rf $(1)/rtl $(1)/tb
 	mkdir -p $(1)
 	cp -r rtl tb $(1)/
-	for patch in $(ECO1_PATCHES); do \
+	for patch in $(2); do \
 	  patch -d $(1) -p1 --no-backup-if-mismatch < $$$$patch || exit 1; \
 	done
 	cp $$< $$@
 endef
 
-$(eval $(call patched_copy,$(ECO1)))
+$(eval $(call patched_copy,$(ECO1),$(ECO1_PATCHES)))
 
 # resynthesized patched RTL, for the equivalence check
 $(ECO1_TOP)/synth.sha: $(ECO1)/applied FORCE

@@ -10,7 +10,9 @@ T10_ABSTRACT := $(T10_PORT)/abstract/gmpd_port.lef $(addprefix $(T10_PORT)/abstr
 T10_RTL_FILES := $(patsubst $(RTL_DIR)/%,$(T10)/rtl/%,$(RTL_FILES))
 T10_ENV := GMPD_TRIBUTARIES=10 PARTITION_BUILD=$(T10_PORT) TOP_BUILD=$(T10_TOP)
 
-$(eval $(call patched_copy,$(T10)))
+# ECO 1's counter_saturation run maps slots past the last at ten, so the
+# derivative's copy takes one more patch of that run.
+$(eval $(call patched_copy,$(T10),$(ECO1_PATCHES) eco/t10_counter_saturation.patch))
 
 LEVEL_ENV_gmpd_port_t10 := $(T10_ENV)
 LEVEL_ENV_gmpd_top_t10 := $(T10_ENV)

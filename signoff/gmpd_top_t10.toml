@@ -141,3 +141,10 @@ reason = "a read row starts at the tributary's base row and moves two rows a bea
 module = "loop_filter"
 text = ["increment_sum[33:32] != 2'd0"]
 reason = "the largest feed-forward (Cm 16383, CnD 1023, both gains 2^24 - 1), proportional term (error 32767, LOOP_KP 65535) and integral term ((2^31 - 1) >> 4) add up to 3,422,322,620, below 2^32, so no input takes the increment over its upper limit"
+
+# A third steering stage writes the fifth word of a bank eight cycles after
+# its FIFO read, and the write-bound assertion must stop the bench.
+[[fault]]
+patch = "tests/faults/extra_steer_stage.patch"
+build = "make t10-sources"
+fails = "bench"
