@@ -224,9 +224,10 @@ are named by their ``+test`` argument.
        of the pipeline ahead of it, so it would still pass at a real 8 cycles.
      - serious
      - Byte steering closes in its two stages. A third stage is allowed only
-       with the cycle taken back in ``eb_write``. The assertion counts each
-       word's age from its FIFO read (specification, Byte steering and
-       elastic-buffer write).
+       with the cycle taken back in ``eb_write``. At ten the assertion counts
+       each word's age from its FIFO read (specification, Byte steering and
+       elastic-buffer write). At six it keeps the count from the load, where
+       the bound has two cycles in hand.
      - ``+test=full_load`` at ten, with all 80 slots mapped, every word data
        and no idle line cycle, which prints the worst write age (at most 7).
        The sign-off fault ``extra_steer_stage``
@@ -246,7 +247,9 @@ are named by their ``+test`` argument.
        and 2.0. ``make netlists-1x`` compares the synthesized and final
        netlists of 1.0 and 1.1 with the checksums of run clean-6
        (``runs/clean-6-netlists.sha256``). ``+test=counter_saturation``
-       passes at ten.
+       passes at ten, with the derivative's own patch of that run
+       (``eco/t10_counter_saturation.patch``), since ECO 1's version maps
+       slots past slot 80 at ten.
    * - R20
      - At six bit 3 of ``sw<k>_trib`` is held low. ``readout`` compares all
        four bits of a credit's tributary number, so a credit numbered 8 to 15

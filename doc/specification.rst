@@ -340,8 +340,12 @@ Byte steering must therefore close in its two stages, and a third steering
 stage is allowed only if ``eb_write`` takes the cycle back. A round lasts at
 least five beats, so a holding word is written no later than the edge that
 loads it again, and at ten the last word of a bank is written on that edge.
-The testbench asserts the bound on every word and counts each word's age from
-its FIFO read.
+The bound is asserted on every word. At ten the check counts each word's age
+from its FIFO read, by a cycle stamp that travels with the beat through the
+steering registers, and the largest age seen is printed. At six it starts
+each age at 3 when the holding word loads, as in release 1.x, since the
+stamp registers would change release 1.x's netlists and the bound has two
+cycles in hand there.
 
 Readout
 ~~~~~~~
