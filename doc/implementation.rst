@@ -943,3 +943,100 @@ Estimates
    * - cell power
      - 25 mW a partition
      - the first power run
+
+Release 2.0 (ten tributaries)
+-----------------------------
+
+The derivative is built by the same stage scripts as release 1.x. They find
+macros, pins and partitions by query and take the outline from the
+synthesized areas of the level being built, so no figure below is typed into
+a script. The derivative's build folders and its tributary count reach the
+scripts through the level's environment (``flow/t10.mk``).
+
+Sizes and outline
+~~~~~~~~~~~~~~~~~
+
+The first synthesis at ten (``runs/t10-synthesis.rst``, with the write-bound
+stamps that the final netlist carries) gave the partition 59,154 cells and
+6,481.0 µm² and the top 28,440 cells and 3,287.9 µm². The floorplan counts each
+flip-flop at its scan twin's area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - partition
+     - top
+   * - cells, counted as scan flops
+     - 6,924.8 µm²
+     - 3,458.5 µm²
+   * - macros
+     - 868.2 µm²
+     - 1,083.5 µm²
+   * - area needed at 52%
+     - 14,986.5 µm²
+     - 8,734.6 µm², 9,520.7 µm² with the 9% allowance for growth
+   * - area provided
+     - core 184.03 x 82.08 = 15,105.3 µm²
+     - 71,953.2 - 4 x 15,684.8 = 9,214.0 µm² of core less partitions
+   * - utilization at the floorplan
+     - 51.6%
+     - 49.3%
+
+The partition core is 304 rows (82.08 µm) by 3,408 sites (184.03 µm), an even
+row count as in release 1.x, and its outline 186.19 x 84.24 µm. The width comes
+from the same fixed point as before: the die is a 2:1 rectangle of four
+partitions, the top region and strips of 3.264 µm, and the partition's height
+follows from its core area at that width.
+
+The die is 190.90 x 380.16 µm (1.99 to 1), the partition width plus strips of
+2.352 µm on the west and east. Ports 0 and 1 stand north of the top region,
+ports 2 and 3 south of it, and the region between them is 40.31 µm tall. At
+the synthesized sizes the region is filled to 59.4% and the top as a whole to
+49.3%. The top grows by about 9% from synthesis to the routed design (release
+1.x), which brings it to about 52%. The strips and the region keep the channel
+limit: no top channel is wider than 12 µm.
+
+.. list-table:: Macros and partitions at ten, lower-left corners
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - x
+     - y
+   * - crossing FIFO macros (partition frame)
+     - R0
+     - 10.08 µm
+     - 6.38, 33.74 and 61.10 µm
+   * - elastic-buffer banks 0 and 1 (partition frame)
+     - R0
+     - 104.30 and 122.74 µm
+     - 49.54 µm, against the north edge
+   * - ``u_port0``, ``u_port1``
+     - R0
+     - 2.352 µm
+     - 295.39 and 211.15 µm
+   * - ``u_port2``, ``u_port3``
+     - MX
+     - 2.352 µm
+     - 86.62 and 2.38 µm
+   * - error, traffic and filter-state SRAMs
+     - MY, R0, R0
+     - 22.91, 80.18 and 133.63 µm
+     - 180.19 µm
+
+Routing layers, pin sides and the power grid's layers, widths and pitches are
+those of release 1.x. The review of the derivative found the current density
+about unchanged, since the cells grow with the partition's area and the
+macros do not change. The grid pitch is therefore kept, and the static drop is
+judged at each level by sign-off against the same split, 1% in a partition and
+2% from the top's pins.
+
+Clock budget
+~~~~~~~~~~~~
+
+The core clock keeps release 1.x's split of the 100 ps skew: 60 ps among a
+partition's registers, 15 ps between the four partition pins, 25 ps in hand.
+The partition strip is 25.1 µm wider and 15.1 µm taller, and its tree spans
+about 1.4 times as many registers. The first pass's figures are in
+``runs/t10-pass-1.rst``.
