@@ -336,7 +336,7 @@ puts [format "gcell %.3f x %.3f um, grid %d x %d, picture %d x %d pixels in %s" 
   [microns [expr {[lindex $edges(x) 1] - [lindex $edges(x) 0]}]] \
   [microns [expr {[lindex $edges(y) 1] - [lindex $edges(y) 0]}]] \
   $columns $rows $width $height $image]
-puts [format "%-6s %-10s %10s %10s %7s %7s %-16s %9s %9s %9s" \
+puts [format "%-6s %-10s %10s %10s %7s %7s %-18s %9s %9s %9s" \
   layer direction demand capacity usage worst "worst gcell (um)" "over 100%" "no track" crossings]
 foreach layer $layers {
   set used [dict get $summary($layer) demand]
@@ -347,7 +347,7 @@ foreach layer $layers {
     lassign [dict get $summary($layer) where] column row
     set place [format "%.1f, %.1f" [microns [lindex $edges(x) $column]] [microns [lindex $edges(y) $row]]]
   }
-  puts [format "%-6s %-10s %10d %10d %6.2f%% %6.0f%% %-16s %9d %9d %9d" $layer \
+  puts [format "%-6s %-10s %10d %10d %6.2f%% %6.0f%% %-18s %9d %9d %9d" $layer \
     [string tolower [$tech_layer($layer) getDirection]] $used $capacity $usage \
     [expr {100.0 * [dict get $summary($layer) worst]}] $place \
     [dict get $summary($layer) over] [dict get $summary($layer) starved] $crossings($layer)]
