@@ -175,9 +175,11 @@ foreach net [$block getNets] {
 }
 
 # demand
-# A net whose guides overlap in a gcell is counted once there. The gcell
-# boundaries that each guide crosses along the layer are summed apart, because
-# that is what the router's own congestion report counts as demand.
+# A net whose guides overlap in a gcell is counted once there. A guide of one
+# gcell along its layer is a pin access or a via landing, which the router
+# does not count as demand, so it is left out. The gcell boundaries that each
+# guide crosses along the layer are summed apart, because that is what the
+# router's own congestion report counts as demand.
 foreach net [$block getNets] {
   array unset covered
   foreach guide [$net getGuides] {
@@ -187,9 +189,13 @@ foreach net [$block getNets] {
     }
     set box [$guide getBox]
     if {$across($layer) eq "y"} {
-      incr crossings($layer) [expr {[gcell x [expr {[$box xMax] - 1}]] - [gcell x [$box xMin]]}]
+      set span [expr {[gcell x [expr {[$box xMax] - 1}]] - [gcell x [$box xMin]]}]
     } else {
-      incr crossings($layer) [expr {[gcell y [expr {[$box yMax] - 1}]] - [gcell y [$box yMin]]}]
+      set span [expr {[gcell y [expr {[$box yMax] - 1}]] - [gcell y [$box yMin]]}]
+    }
+    incr crossings($layer) $span
+    if {$span == 0} {
+      continue
     }
     for {set column [gcell x [$box xMin]]} {$column <= [gcell x [expr {[$box xMax] - 1}]]} {incr column} {
       for {set row [gcell y [$box yMin]]} {$row <= [gcell y [expr {[$box yMax] - 1}]]} {incr row} {
