@@ -11,7 +11,8 @@ lefs += [platform + "asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("R", "L",
 lefs += [platform + name + ".lef" for name in ("fakeregfile_32x46", "fakeregfile_128x64", "fakeram7_128x64")]
 if level == "gmpd_top":
     # klayout reads relative LEF paths from the DEF's folder
-    lefs.append(os.path.abspath(os.path.join(os.path.dirname(def_file), "..", "gmpd_port", "abstract", "gmpd_port.lef")))
+    partition = os.environ.get("PARTITION_BUILD", os.path.join(os.path.dirname(def_file), "..", "gmpd_port"))
+    lefs.append(os.path.abspath(os.path.join(partition, "abstract", "gmpd_port.lef")))
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs

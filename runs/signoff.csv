@@ -16,6 +16,23 @@ gmpd_port,setup_slack_ns,0.005395
 gmpd_port,synth_cells,39606
 gmpd_port,timed_endpoints,18378
 gmpd_port,wire_length_um,235620
+gmpd_port_t10,bench_cycles,176920
+gmpd_port_t10,bench_port_gbps,100.37
+gmpd_port_t10,bench_window_end_ns,122374
+gmpd_port_t10,bench_window_start_ns,112832
+gmpd_port_t10,cell_area_um2,7048.29
+gmpd_port_t10,core_area_um2,15105.3
+gmpd_port_t10,die_area_um2,15684.8
+gmpd_port_t10,excepted_endpoints,84
+gmpd_port_t10,exceptions,8
+gmpd_port_t10,hold_slack_ns,-0.001315
+gmpd_port_t10,max_delays_ns,0.9542
+gmpd_port_t10,period_ns,0.9542
+gmpd_port_t10,power_mw,49.0906
+gmpd_port_t10,setup_slack_ns,0.001916
+gmpd_port_t10,synth_cells,59154
+gmpd_port_t10,timed_endpoints,25582
+gmpd_port_t10,wire_length_um,348647
 gmpd_top,bench_cycles,122430
 gmpd_top,bench_port_gbps,60.2
 gmpd_top,bench_window_end_ns,76857
