@@ -75,7 +75,8 @@
       "+test=traffic_events",
       "+test=resets",
       "+test=counter_saturation",
-      "+test=full_load"
+      "+test=full_load",
+      "+test=restart"
     ],
     "defines": {
       "GMPD_TRIBUTARIES": "10"
