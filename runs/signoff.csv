@@ -67,3 +67,20 @@ gmpd_top_eco1,setup_slack_ns,0.018342
 gmpd_top_eco1,synth_cells,28133
 gmpd_top_eco1,timed_endpoints,12558
 gmpd_top_eco1,wire_length_um,185240
+gmpd_top_t10,bench_cycles,176920
+gmpd_top_t10,bench_port_gbps,100.37
+gmpd_top_t10,bench_window_end_ns,122374
+gmpd_top_t10,bench_window_start_ns,112832
+gmpd_top_t10,cell_area_um2,3664.99
+gmpd_top_t10,core_area_um2,71953.2
+gmpd_top_t10,die_area_um2,72571
+gmpd_top_t10,excepted_endpoints,1038
+gmpd_top_t10,exceptions,16
+gmpd_top_t10,hold_slack_ns,0.006546
+gmpd_top_t10,max_delays_ns,5.9542
+gmpd_top_t10,period_ns,0.9542
+gmpd_top_t10,power_mw,214.522
+gmpd_top_t10,setup_slack_ns,0.010232
+gmpd_top_t10,synth_cells,28440
+gmpd_top_t10,timed_endpoints,12582
+gmpd_top_t10,wire_length_um,194197
