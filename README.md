@@ -48,6 +48,37 @@ Every figure of release 1.1 comes from run clean-6 (`runs/eco1.rst`,
 (below), with 10 of the 9,478 RTL compare points left to random runs where
 1.0 had 7.
 
+## Derivative with ten tributaries (release 2.0): first full pass, not signed off
+
+The derivative is the same design at ten tributaries a port, all 80 ODU4
+slots and 100.4 Gb/s a port, with release 1.1's saturating counters. It is
+built from the same sources: the package reads `GMPD_TRIBUTARIES`, six by
+default, and `make` builds `gmpd_port_t10` and `gmpd_top_t10` from a copy of
+`rtl/` and `tb/` with ECO 1's patches and the count set to ten
+(`flow/t10.mk`). Its RTL is frozen at commit 3fc77ef
+(`runs/t10-rtl-freeze.rst`). Run t10-pass-1 took both levels from synthesis
+to GDS on that commit and ran `signoff run` on both (`runs/t10-pass-1.rst`,
+pictures and congestion maps there). Release 1.x was rebuilt beside it in
+run clean-7 and still gives SIGNOFF PASS at every level, with netlists
+byte-equal to run clean-6's (`runs/clean-7.rst`).
+
+| figure | target | partition | top | where |
+|---|---|---|---|---|
+| setup at SS, func | 0 ps | +1.9 ps | +10.2 ps | sign-off |
+| hold at FF | 0 ps | -1.3 ps (2 line-bus endpoints, open) | +6.5 ps | sign-off |
+| flat setup at SS, hold at FF | 0 ps | +2 ps, +4 ps | | own check `flat_timing` |
+| core insertion, skew (flat, SS) | 595 ps, 100 ps | 556.3 ps, 122.4 ps (open) | | own check `clock_tree` |
+| outline | 2:1, 52% | 186.19 x 84.24 µm, 52.9% | 190.90 x 380.16 µm, 53.5% | own check `level_area` |
+| hold buffers | under 10% | 1.86% of cell area | | own check `hold_buffers` |
+| static IR drop (estimate) | 1%, 2% | 0.76% | 4.84% (open) | sign-off |
+| routing | clean | clean | one short on M6 (open) | sign-off |
+| throughput a port | at least 100 Gb/s | 100.37 Gb/s | 100.37 Gb/s | bench `workload` |
+| mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 (run t10-mut-4) | 27 of 30, 19 of 20 | `signoff run` |
+
+Every other sign-off check of both levels passed on run t10-pass-1, as did
+the scan and reset simulations. The misses stand in `signoff/pending`, with
+the core skew, which the locked pending list cannot hold, in the run record.
+
 ## Release 1.0: targets and results
 
 Release 1.0 is the layout of run clean-5, `make signoff` from an empty build
@@ -118,7 +149,14 @@ as required; `make handoff` (`doc/handoff.rst`); ECO 1 (release 1.1), with
 its RTL and test patches, layout script, sign-off configuration, own checks
 and hand-off views (`runs/eco1.rst`, `runs/eco1-function.rst`).
 
-Open, none of which is a sign-off item:
+Open for the derivative (release 2.0), after its first full pass: the
+partition's line-bus hold at FF (-1.3 ps), the top's M6 short beside
+`u_port0`'s pin edge, the top's static IR drop on the top region's edge rows
+(4.84%), the core skew (122.4 ps), and the closure, hand-off views and
+release that follow. Its RTL is frozen, and its bench, coverage and mutants
+pass (`runs/t10-function.rst`, `runs/t10-mutants.rst`).
+
+Open for release 1.x, none of which is a sign-off item:
 
 - Mutant 108 of the partition's control draw survives. It changes only when
   another port's increment reaches the loop filter, by up to two cycles,
@@ -148,6 +186,10 @@ own output folder under `build/ci/`:
   then `--only mutants`, on the RTL;
 - `signoff run signoff/gmpd_top_eco1.toml --only lock,design,bench` on the
   copy of the RTL and testbench with ECO 1's patches (`make eco1-sources`);
+- on the derivative's copy (`make t10-sources`), `--only lock,design,bench`
+  of `signoff/gmpd_port_t10.toml`, `--only lock,design,bench,coverage` and
+  then `--only mutants` of `signoff/gmpd_top_t10.toml`, and `--early` on both
+  of its synthesized levels;
 - the flow through global placement of the partition (`make ci-place`), which
   fails on an unconstrained endpoint, a constraint that matches nothing, an
   illegal macro or an unconnected supply;
@@ -156,12 +198,16 @@ own output folder under `build/ci/`:
   mirrored FIFO macro, where it must fail.
 
 `make signoff` builds both levels from the checkout to GDS, then ECO 1 on
-the top's routed database (`eco/eco1.mk`), runs `signoff run` on the
-partition, on the top and on the ECO's top, runs the project's own checks and
-simulations on both tops (`flow/signoff.mk`, `flow/sims.mk`) with their fault
-runs, and prints the figures (`scripts/figures.py`). From an empty build
-folder it took 1 hour 42 minutes at eight threads a stage on a 15-core machine (run
-clean-6); `make signoff NUM_THREADS=8` repeats a run exactly. `make final`
+the top's routed database (`eco/eco1.mk`) and both levels of the derivative
+(`flow/t10.mk`), runs `signoff run` on every level, runs the project's own
+checks and simulations on every top (`flow/signoff.mk`, `flow/sims.mk`) with
+their fault runs, compares release 1.x's netlists with run clean-6's
+(`make netlists-1x`, with its fault run), and prints the figures
+(`scripts/figures.py`). Release 1.x alone took 1 hour 42 minutes from an empty
+build folder at eight threads a stage on a 15-core machine (run clean-6); the
+derivative's levels took about 70 minutes more to GDS beside it and about an
+hour of sign-off (run t10-pass-1), and no single run of the whole target
+has been made yet. `make signoff NUM_THREADS=8` repeats a run exactly. `make final`
 builds the GDS of both levels under `build/`, which should be a link to a
 folder outside the checkout.
 
@@ -196,10 +242,10 @@ GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `model/` | the Python reference model, its self-test and the vector generator |
 | `tests/cases/` | vectors generated by `model/make_vectors.py` |
 | `constraints/` | one SDC per level, serving the `func` and `shift` modes |
-| `eco/` | ECO 1: RTL and testbench patches, the layout script, its make rules and the picture script |
-| `designs/` | design files of the partition and of ECO 1's top, for sign-off |
-| `flow/` | one script per stage: synthesis, floorplan, power grid, placement with scan stitching, clock tree, route, ECO, extraction, final and GDS, abstract |
-| `scripts/` | the project's own checks, the figures summary and the worst-path excerpt for run records |
+| `eco/` | ECO 1: RTL and testbench patches, the layout script, its make rules and the picture script; the derivative's patch of ECO 1's test |
+| `designs/` | design files of the partition, of ECO 1's top and of the derivative's two levels, for sign-off |
+| `flow/` | one script per stage: synthesis, floorplan, power grid, placement with scan stitching, clock tree, route, ECO, extraction, final and GDS, abstract; make rules of the derivative (`flow/t10.mk`) |
+| `scripts/` | the project's own checks, the figures summary, the worst-path excerpt and the congestion map for run records |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, implementation plan, integration notes, hand-off views, design review |
 | `runs/` | run records, report excerpts and layout pictures |
