@@ -453,3 +453,69 @@ router's own. Cell counts exclude taps, fill and macros.
      - 30,470
      - 3,692
      - ``clean-6.rst``, ``eco1.rst``
+   * - t10-synth-1
+     - both levels, 10 tributaries
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 59,034 and 28,440
+     - 6,472 and 3,288
+     - ``t10-synthesis.rst``
+   * - t10-place-1
+     - partition, 10 tributaries
+     - global route (trial, stopped in detailed route)
+     - +15.1 / +3.3 at placement; +0.5 core at global route
+     - 0
+     - +8.1 / +9.1 at global route
+     - 0
+     -
+     - 58,138
+     - 6,838
+     - ``t10-placement.rst``
+   * - t10-pass-1
+     - partition, 10 tributaries
+     - GDS, views; whole ``signoff run`` (FAIL: slack, mutants, structure)
+     - +1.9, all modes and corners
+     - 0
+     - -1.3 (line bus, 2 endpoints)
+     - 0
+     - 0
+     - 57,808
+     - 7,048
+     - ``t10-pass-1.rst``
+   * - t10-pass-1
+     - top, 10 tributaries
+     - GDS; whole ``signoff run`` (FAIL: routing, lvs, ir, levels)
+     - +10.2, all modes and corners
+     - 0
+     - +6.5
+     - 0
+     - 1 short
+     - 29,909
+     - 3,665
+     - ``t10-pass-1.rst``
+   * - t10-cov-2, t10-mut-2, t10-mut-4
+     - top and partition, 10 tributaries, RTL
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``t10-function.rst``, ``t10-mutants.rst``
+   * - clean-7
+     - partition, top and ECO 1's top, release 1.x
+     - as clean-6, beside t10-pass-1; whole ``signoff run`` of each (PASS), netlists equal to clean-6's
+     - +5.4 / +19.5 / +18.3
+     - 0
+     - +4.9 / +9.1 / +9.4
+     - 0
+     - 0
+     - 38,820 / 30,270 / 30,470
+     - 4,744 / 3,676 / 3,692
+     - ``clean-7.rst``
