@@ -51,3 +51,9 @@ cell counts in their locked limits (118,000 and 64,000).
 
 The placed partition and the die outline follow from these areas
 (``runs/t10-placement.rst``).
+
+The write-bound stamps of the frozen RTL (commit ``3fc77ef``) leave no cell in
+the netlist, since only assertions read them, but they change the order in
+which the cells reach ABC. The partition then synthesized to 59,154 cells and
+6,481.0 µm² (flip-flops and clock gates unchanged), and the top to the same
+28,440 cells. Those are the netlists of run t10-pass-1.
