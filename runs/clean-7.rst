@@ -43,5 +43,7 @@ shift and four-state reset. The record check held every figure to
 ``runs/signoff.csv``.
 
 Later commits change ``flow/layout_image.py`` (the partition's folder for the
-top's picture, not read by any netlist stage) and files that release 1.x does
-not read.
+top's picture) and files that release 1.x does not read. The picture script
+is part of the placement stage's inputs, so ``make`` on this build folder
+would redo placement and every later stage of both levels, although no
+netlist reads the picture.
