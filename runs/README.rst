@@ -508,6 +508,17 @@ router's own. Cell counts exclude taps, fill and macros.
      -
      -
      - ``t10-function.rst``, ``t10-mutants.rst``
+   * - t10-signoff-2
+     - partition and top, 10 tributaries
+     - ``signoff run`` again on t10-pass-1's layouts: OPEN (partition: slack; top: routing, lvs, ir, levels)
+     - +1.9 / +10.2
+     - 0
+     - -1.3 / +6.5
+     - 0
+     - 0 / 1 short
+     - 57,808 / 29,909
+     - 7,048 / 3,665
+     - ``t10-pass-1.rst``
    * - clean-7
      - partition, top and ECO 1's top, release 1.x
      - as clean-6, beside t10-pass-1; whole ``signoff run`` of each (PASS), netlists equal to clean-6's

@@ -178,8 +178,19 @@ Before and after the write-bound stamps (netlist only, same RTL function):
      - +15.1 / -5.4
      - +25.7 / -9.8
 
-Not run in this pass: ``make handoff`` for the derivative, and a second
-sign-off run of the partition after the configuration fix and the new bench
-run (only ``--only structure`` and ``--only mutants`` were repeated). DRC ran
-on sampled windows (36 of 171 at the partition, 156 of 780 at the top), as
-sign-off draws them.
+Sign-off again (t10-signoff-2)
+------------------------------
+
+After the configuration fix, the ``restart`` run and the pending rows, both
+levels' sign-off ran again on the same layouts, on commit ``c32dd08`` and its
+record-only successors (``signoff run ... -j 8 --record``, partition first).
+The partition gave SIGNOFF OPEN with 27 checks passed and only ``slack`` open
+(the two line-bus endpoints, -1.3 ps); ``structure`` and ``mutants`` (27 of 30,
+18 of 20) passed. The top gave SIGNOFF OPEN with 26 checks passed and
+``routing``, ``lvs``, ``ir`` and ``levels`` open, each on its row of
+``signoff/pending``. No figure of ``runs/signoff.csv`` moved.
+
+Not run in this pass: ``make handoff`` for the derivative, so the hand-off SDC
+at ten was not generated (sign-off's ``sdc`` and ``constrained`` checks read
+the SDC at ten and passed). DRC ran on sampled windows (36 of 171 at the
+partition, 156 of 780 at the top), as sign-off draws them.

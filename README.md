@@ -78,6 +78,9 @@ byte-equal to run clean-6's (`runs/clean-7.rst`).
 Every other sign-off check of both levels passed on run t10-pass-1, as did
 the scan and reset simulations. The misses stand in `signoff/pending`, with
 the core skew, which the locked pending list cannot hold, in the run record.
+Run again on the same layouts with those rows (run t10-signoff-2), the
+partition gives SIGNOFF OPEN with only its hold open, and the top SIGNOFF
+OPEN with routing, LVS, IR drop and levels open.
 
 ## Release 1.0: targets and results
 
