@@ -153,6 +153,13 @@ SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 LAYOUT_CHECKS := sims sims-fault
 OWN_CHECKS := flat-timing clock-tree level-area hold-buffers scripts-fault
 
+# the command on signoff/$(1).toml, its log and its exit status
+define run_signoff
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/$(1).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+	  echo $$? > $(SIGNOFF_LOGS)/$(1).status
+endef
+
 .PHONY: signoff signoff-port signoff-top own-checks own-checks-layout figures
 
 signoff:
@@ -168,14 +175,10 @@ signoff:
 	  $(MAKE) figures; exit $$status
 
 signoff-port: $(PORT)/6_final.gds $(ABSTRACT)
-	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/gmpd_port.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/gmpd_port 2>&1 | tee $(SIGNOFF_LOGS)/gmpd_port.log; \
-	  echo $$? > $(SIGNOFF_LOGS)/gmpd_port.status
+	$(call run_signoff,gmpd_port)
 
 signoff-top: $(TOP)/6_final.gds signoff-port
-	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/gmpd_top.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/gmpd_top 2>&1 | tee $(SIGNOFF_LOGS)/gmpd_top.log; \
-	  echo $$? > $(SIGNOFF_LOGS)/gmpd_top.status
+	$(call run_signoff,gmpd_top)
 
 own-checks-layout: $(PORT)/6_final.v $(TOP)/6_final.v
 	@mkdir -p $(SIGNOFF_LOGS)

@@ -55,9 +55,7 @@ eco1-final: $(ECO1_TOP)/6_final.gds
 
 # sign-off of the ECO's top, beside the 1.0 top's
 signoff-eco1: $(ECO1_TOP)/6_final.gds $(ECO1_TOP)/1_synth.v $(ECO1)/applied signoff-port
-	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/gmpd_top_eco1.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/gmpd_top_eco1 2>&1 | tee $(SIGNOFF_LOGS)/gmpd_top_eco1.log; \
-	  echo $$? > $(SIGNOFF_LOGS)/gmpd_top_eco1.status
+	$(call run_signoff,gmpd_top_eco1)
 
 # The project's own checks on the ECO's top, with the partition as in 1.0.
 # The partition's own scan simulation is not repeated.

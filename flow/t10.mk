@@ -47,14 +47,10 @@ T10_CHECK_REPORTS := $(CHECK_REPORTS)/t10
 signoff-t10: signoff-port-t10 signoff-top-t10 own-checks-layout-t10 own-checks-t10
 
 signoff-port-t10: $(T10_PORT)/6_final.gds $(T10_ABSTRACT) $(T10)/applied
-	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/gmpd_port_t10.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/gmpd_port_t10 2>&1 | tee $(SIGNOFF_LOGS)/gmpd_port_t10.log; \
-	  echo $$? > $(SIGNOFF_LOGS)/gmpd_port_t10.status
+	$(call run_signoff,gmpd_port_t10)
 
 signoff-top-t10: $(T10_TOP)/6_final.gds $(T10)/applied signoff-port-t10
-	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/gmpd_top_t10.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/gmpd_top_t10 2>&1 | tee $(SIGNOFF_LOGS)/gmpd_top_t10.log; \
-	  echo $$? > $(SIGNOFF_LOGS)/gmpd_top_t10.status
+	$(call run_signoff,gmpd_top_t10)
 
 # scan and reset simulations on the derivative's final netlists
 own-checks-layout-t10: $(T10_PORT)/6_final.v $(T10_TOP)/6_final.v
