@@ -24,6 +24,93 @@ if {$level eq "gmpd_port"} {
     -cells {fakeregfile_32x46 fakeregfile_128x64} -halo {1.08 1.08 1.08 1.08}
   add_pdn_connect -grid macros -layers {M4 M5}
 } else {
+  set block [ord::get_db_block]
+  set core_low [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+
+  # partition pin bands
+  # The interface pins of a partition are M5 pins on its edge toward the top
+  # region, the south edge of an R0 partition and the north edge of an MX one.
+  set pin_bands {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "gmpd_port"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set south {}
+    set north {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {[$pin yMin] == [$box yMin]} {
+        lappend south [$pin yMax]
+      } elseif {[$pin yMax] == [$box yMax]} {
+        lappend north [$pin yMin]
+      }
+    }
+    if {[llength $south] > 0} {
+      set band [list south [$box yMin] [tcl::mathfunc::max {*}$south]]
+    } elseif {[llength $north] > 0} {
+      set band [list north [tcl::mathfunc::min {*}$north] [$box yMax]]
+    } else {
+      puts "ERROR: [$inst getName] has no pins on its south or north edge"
+      exit 1
+    }
+    lassign $band edge low high
+    lappend pin_bands [list [$inst getName] $edge [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]]
+  }
+  if {[llength $pin_bands] == 0} {
+    puts "ERROR: no gmpd_port partition in the top"
+    exit 1
+  }
+
+  # M6 pair placement
+  # An M6 strap along a pin band leaves the router no room to drop onto the
+  # pins from above, which is the only way into an edge that abuts another
+  # partition: at ten tributaries a VDD strap 0.036 um below u_port0's pins
+  # shorted port_scan_in[14] to it. The straps keep their offset unless a pair
+  # comes within four M6 tracks of a band, and then take the offset that
+  # leaves the most room.
+  set m6_width 0.544
+  set m6_spacing 0.4
+  set m6_pitch 5.4
+  set m6_offset 2.0
+  set strap_clearance 0.256
+
+  proc m6_clearance {offset} {
+    global pin_bands core_low m6_width m6_spacing m6_pitch
+    set clearance inf
+    foreach band $pin_bands {
+      lassign $band name edge low high
+      set first [expr {$core_low + $offset - $m6_width / 2}]
+      set index [expr {floor(($low - $first) / $m6_pitch)}]
+      foreach step {-1 0 1} {
+        set pair_low [expr {$first + ($index + $step) * $m6_pitch}]
+        set pair_high [expr {$pair_low + 2 * $m6_width + $m6_spacing}]
+        set gap [expr {max($low - $pair_high, $pair_low - $high)}]
+        set clearance [expr {min($clearance, $gap)}]
+      }
+    }
+    return $clearance
+  }
+
+  if {[m6_clearance $m6_offset] < $strap_clearance} {
+    set best_offset $m6_offset
+    set best_clearance [m6_clearance $m6_offset]
+    for {set step 0} {$step * 0.004 < $m6_pitch} {incr step} {
+      set offset [expr {$step * 0.004}]
+      set clearance [m6_clearance $offset]
+      if {$clearance > $best_clearance + 1e-6 || ($clearance > $best_clearance - 1e-6
+          && abs($offset - $m6_offset) < abs($best_offset - $m6_offset))} {
+        set best_offset $offset
+        set best_clearance $clearance
+      }
+    }
+    set m6_offset [format %.3f $best_offset]
+  }
+  puts "pdn: M6 offset $m6_offset um, [format %.3f [m6_clearance $m6_offset]] um clear of the pin bands"
+
   # standard-cell grid, mesh on M8 and M9 with pins on M9
   # M6 and M7 carry straps of their own between M5 and M8. A direct M5 to M8
   # stack left M6 pads as tall as the M8 strap, over the deck's 640 nm M6
@@ -35,7 +122,7 @@ if {$level eq "gmpd_port"} {
   # M6 and M7 at half the M8 and M9 pitch: at 10.8 um the partitions' M5
   # pins, which only the M6 straps feed, read 2.14% of static drop on VDD at
   # u_port2 against the top's 2% (run top-route-3).
-  add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.4 -pitch 5.4 -offset 2.0
+  add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 5.4 -offset 2.0
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
@@ -63,6 +150,47 @@ pdngen
 # every supply must reach the grid
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
+}
+
+# M6 clearance at the pin bands
+if {$level eq "gmpd_top"} {
+  set report [open $build/reports/3_pdn_straps.txt w]
+  puts $report "partition edge pin_band_um nearest_m6_um clearance_um"
+  set failed 0
+  foreach band $pin_bands {
+    lassign $band name edge low high
+    set nearest ""
+    set clearance inf
+    foreach net {VDD VSS} {
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+            continue
+          }
+          set box_low [ord::dbu_to_microns [$box yMin]]
+          set box_high [ord::dbu_to_microns [$box yMax]]
+          set gap [expr {max($low - $box_high, $box_low - $high)}]
+          if {$gap < $clearance} {
+            set clearance $gap
+            set nearest "$net $box_low-$box_high"
+          }
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      puts "ERROR: no M6 strap in the grid"
+      exit 1
+    }
+    puts $report [format "%s %s %.3f-%.3f %s %.3f" $name $edge $low $high [string map {" " :} $nearest] $clearance]
+    if {$clearance < $strap_clearance} {
+      puts "ERROR: an M6 strap ($nearest) lies [format %.3f $clearance] um from the pins of $name, under $strap_clearance um"
+      set failed 1
+    }
+  }
+  close $report
+  if {$failed} {
+    exit 1
+  }
 }
 
 write_stage 3_pdn
