@@ -58,6 +58,7 @@ if {$level eq "gmpd_port"} {
       exit 1
     }
     lassign $band edge low high
+    set partition $inst
     lappend pin_bands [list [$inst getName] $edge [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]]
   }
   if {[llength $pin_bands] == 0} {
@@ -136,7 +137,23 @@ if {$level eq "gmpd_port"} {
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
   # partitions are fed from the M6 straps onto their M5 pins
-  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells gmpd_port
+  # pdngen keeps the core's M5 straps and their vias out of a partition's
+  # halo. The region's outermost rails lie 0.012 um below u_port1's halo and
+  # 0.054 um above u_port2's, so they were fed from the die edges alone, and
+  # at ten tributaries the north VDD and south VSS rails read 4.84% and 3.09%
+  # of static drop (run t10-signoff-2). PARTITION_PIN_EDGE_HALO sets the halo
+  # on the pin edge, which pdngen reads in the master's frame as its south
+  # side, so that the straps reach those rails. Release 1.x keeps the
+  # instance halo and its grid.
+  if {[info exists ::env(PARTITION_PIN_EDGE_HALO)]} {
+    set halo [$partition getHalo]
+    set halo_x [ord::dbu_to_microns [$halo xMin]]
+    set halo_y [ord::dbu_to_microns [$halo yMax]]
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells gmpd_port \
+      -halo [list $halo_x $::env(PARTITION_PIN_EDGE_HALO) $halo_x $halo_y]
+  } else {
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells gmpd_port
+  }
   add_pdn_connect -grid partitions -layers {M5 M6} -cut_pitch {0.078 0.078}
 
   # SRAM supply pins are M4 rails, crossed by the core grid's M5 straps

@@ -15,7 +15,10 @@ T10_ENV := GMPD_TRIBUTARIES=10 PARTITION_BUILD=$(T10_PORT) TOP_BUILD=$(T10_TOP)
 $(eval $(call patched_copy,$(T10),$(ECO1_PATCHES) eco/t10_counter_saturation.patch))
 
 LEVEL_ENV_gmpd_port_t10 := $(T10_ENV)
-LEVEL_ENV_gmpd_top_t10 := $(T10_ENV)
+# The top's grid drops the partitions' halo on their pin edges, so that its
+# M5 straps reach the top region's outermost rails. Only the top reads it, so
+# the partition's stamps stay as they are.
+LEVEL_ENV_gmpd_top_t10 := $(T10_ENV) PARTITION_PIN_EDGE_HALO=0
 SOURCES_gmpd_port_t10 := $(T10)/applied
 SOURCES_gmpd_top_t10 := $(T10)/applied
 RTL_FILES_gmpd_port_t10 := $(T10_RTL_FILES)
