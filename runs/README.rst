@@ -497,6 +497,17 @@ router's own. Cell counts exclude taps, fill and macros.
      - 29,909
      - 3,665
      - ``t10-pass-1.rst``
+   * - t10-pdn-1
+     - top, 10 tributaries
+     - GDS; ``signoff run --only`` placement, grid, routing, power, ir, lvs (every item passed but t10-pass-1's pending rows)
+     - +2.1 / +37.0 / +1,665.3 (flow, after the ECO)
+     - 0
+     - +8.1 / +25.1
+     - 0
+     - 0
+     - 29,901
+     - 3,665
+     - ``t10-pdn-1.rst``
    * - t10-cov-2, t10-mut-2, t10-mut-4
      - top and partition, 10 tributaries, RTL
      - bench, coverage, mutants
