@@ -510,6 +510,17 @@ M5 through via stacks alone, and the kit's deck failed its M6 pads, as tall as
 the M8 strap, against the 640 nm M6 width limit (708 markers) and its M7 pads,
 as narrow as the M5 strap, against the V7 enclosure (135 markers).
 
+The M6 straps run parallel to the partitions' pin edges. A strap along a pin
+band leaves the router no M6 track from which to drop onto the pins, and at an
+edge that abuts the next partition there is no other way in. Every M6 strap is
+therefore kept at least 0.256 µm (four M6 tracks) from each partition's pin
+band, the 0.3 µm deep row of M5 pins on its edge toward the top region. The
+pdn stage finds the bands from the placed partitions. It keeps the 2.0 µm
+offset of the M6 pairs when that clears every band, and otherwise takes the
+offset that leaves the most room. The clearance of each band is written to
+the stage's strap report, and the stage fails below 0.256 µm. Release 1.x
+keeps the 2.0 µm offset, with 1.116 µm at its tightest band (``u_port0``).
+
 The static IR-drop limit of 3% for each rail is divided between the levels,
 since their drops add. The sign-off power corner is the typical one at 0.70 V.
 
@@ -1031,6 +1042,22 @@ about unchanged, since the cells grow with the partition's area and the
 macros do not change. The grid pitch is therefore kept, and the static drop is
 judged at each level by sign-off against the same split, 1% in a partition and
 2% from the top's pins.
+
+The top's grid differs from release 1.x's in two places. At the 2.0 µm offset
+a VDD M6 strap ran 0.036 µm below ``u_port0``'s pins and another crossed
+``u_port2``'s, so the M6 pairs move to a 0.992 µm offset, which leaves 0.408
+µm beside the pin bands of ``u_port1`` and ``u_port2`` and 1.044 µm beside
+the other two. The top region's outermost rows end 0.012 µm below
+``u_port1``'s halo and begin 0.054 µm above ``u_port2``'s. pdngen keeps the
+core's M5 straps and their vias out of a partition's halo, so the rails of
+those rows (VDD at y = 210.87 µm, VSS at y = 171.18 µm) were fed only where
+the strips' straps meet them at the die's west and east edges. For the grid
+alone the halo is therefore dropped on the partitions' pin edges
+(``PARTITION_PIN_EDGE_HALO=0`` in the top's level environment), and the
+straps reach both rails. Placement keeps the whole halo. Release 1.x has the
+same unfed VDD rail beside its ``u_port1`` (y = 189.27 µm), where its worst
+node reads 1.55% in run clean-7, within the top's 2%. It keeps its grid,
+since its layout must not change. Figures are in ``runs/t10-pdn-1.rst``.
 
 Clock budget
 ~~~~~~~~~~~~
