@@ -157,8 +157,9 @@ Release 1.x
 -----------
 
 At six tributaries the stage keeps the 2.0 µm offset (1.116 µm clear) and the
-instance halo. The DEF written from its 3_pdn database equals the one from
-clean-7's 3_pdn database, line for line (137,288 lines).
+instance halo. Its 3_pdn database is byte-equal to clean-7's, so the later
+stages of release 1.x read the same input. The netlists were not rebuilt
+and compared with clean-6's here.
 
 Routing
 -------
