@@ -27,9 +27,7 @@ if {$level eq "gmpd_port"} {
   set block [ord::get_db_block]
   set core_low [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 
-  # partition pin bands
-  # The interface pins of a partition are M5 pins on its edge toward the top
-  # region, the south edge of an R0 partition and the north edge of an MX one.
+  # partition pin bands, on the edge toward the top region
   set pin_bands {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "gmpd_port"} {
@@ -67,12 +65,11 @@ if {$level eq "gmpd_port"} {
   }
 
   # M6 pair placement
-  # An M6 strap along a pin band leaves the router no room to drop onto the
-  # pins from above, which is the only way into an edge that abuts another
-  # partition: at ten tributaries a VDD strap 0.036 um below u_port0's pins
-  # shorted port_scan_in[14] to it. The straps keep their offset unless a pair
-  # comes within four M6 tracks of a band, and then take the offset that
-  # leaves the most room.
+  # An M6 strap beside a pin band leaves the router no track to drop onto the
+  # pins, the only way into an edge that abuts another partition (at ten
+  # tributaries port_scan_in[14] shorted to one 0.036 um from u_port0's pins).
+  # The offset is kept unless a pair comes within four M6 tracks of a band,
+  # and is then moved to the one with the most room.
   set m6_width 0.544
   set m6_spacing 0.4
   set m6_pitch 5.4
@@ -137,14 +134,11 @@ if {$level eq "gmpd_port"} {
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
   # partitions are fed from the M6 straps onto their M5 pins
-  # pdngen keeps the core's M5 straps and their vias out of a partition's
-  # halo. The region's outermost rails lie 0.012 um below u_port1's halo and
-  # 0.054 um above u_port2's, so they were fed from the die edges alone, and
-  # at ten tributaries the north VDD and south VSS rails read 4.84% and 3.09%
-  # of static drop (run t10-signoff-2). PARTITION_PIN_EDGE_HALO sets the halo
-  # on the pin edge, which pdngen reads in the master's frame as its south
-  # side, so that the straps reach those rails. Release 1.x keeps the
-  # instance halo and its grid.
+  # pdngen keeps the core's M5 straps out of a partition's halo, which left
+  # the top region's outermost rails, 0.012 and 0.054 um from the halos, fed
+  # only at the die edges (4.84% of static drop at ten tributaries, run
+  # t10-signoff-2). PARTITION_PIN_EDGE_HALO sets the halo on the pin edge,
+  # which pdngen takes in the master's frame as its south side.
   if {[info exists ::env(PARTITION_PIN_EDGE_HALO)]} {
     set halo [$partition getHalo]
     set halo_x [ord::dbu_to_microns [$halo xMin]]
