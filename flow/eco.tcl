@@ -152,6 +152,57 @@ proc repair_clock_slew {slow} {
   return $rerouted
 }
 
+# Cells that are new or have a new master since before are legalized with the
+# rest locked, their nets and the rerouted ones are routed again, and the
+# database is extracted and reported.
+proc route_changes {round before rerouted} {
+  global block build
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "eco: round $round, [llength $changed] new or resized cells"
+  if {[llength $changed] > 0} {
+    detailed_placement
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend rerouted $net
+      }
+    }
+  }
+  foreach net [lsort -unique $rerouted] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion_$round.rpt
+  if {[llength $changed] > 0} {
+    detailed_route -output_drc $build/reports/5_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  }
+  if {![design_is_routed]} {
+    puts "ERROR: nets left unrouted"
+    exit 1
+  }
+  global_connect
+  write_stage 5_eco
+
+  extract $build/5_eco.odb
+  stage_report 5_eco
+}
+
 set ::clock_splits 0
 for {set round 1} {$round <= 2} {incr round} {
   set slow [slow_clock_pins]
@@ -198,50 +249,62 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
   set_dont_use $hold_cells
 
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  puts "eco: round $round, [llength $changed] new or resized cells"
-  if {[llength $changed] > 0} {
-    detailed_placement
-  }
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend rerouted $net
+  route_changes $round $before $rerouted
+}
+
+# hold at FF after the rounds
+# repair_timing can stop short of an endpoint that the extracted wires fail,
+# since it times the nets that it tries on its own estimates. On the
+# derivative's partition (run t10-pass-1) it ended its second round reading
+# -0.4 ps at a FIFO macro's wen_in, which the extracted wires then read at
+# -1.3 ps, with 85 ps of setup at SS to spare. Each endpoint still under 2 ps
+# of hold at FF therefore gets a delay cell at its pin, chosen by its setup
+# slack as at global route, and the cells are placed, routed and extracted
+# here. A second pass takes what the first leaves.
+for {set pass 1} {1} {incr pass} {
+  hold_offsets
+  set edits {}
+  set left {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 2.0 \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    set setup [get_property $pin slack_max]
+    set cell ""
+    foreach {candidate margin} $hold_delay_cells {
+      if {$setup > $margin} {
+        set cell $candidate
+        break
       }
     }
-  }
-  foreach net [lsort -unique $rerouted] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$iterm eq "NULL" || $iterm eq "" || $cell eq ""} {
+      lappend left [format "%s (hold %.1f ps, setup %.1f ps)" [get_full_name $pin] [get_property $path slack] $setup]
+    } else {
+      lappend edits [list $iterm $cell]
     }
   }
-  global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion_$round.rpt
-  if {[llength $changed] > 0} {
-    detailed_route -output_drc $build/reports/5_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  puts "eco: [expr {[llength $edits] + [llength $left]}] endpoints under 2 ps of hold at FF after [expr {$pass - 1}] delay-cell passes"
+  foreach miss $left {
+    puts "eco: left $miss"
   }
-  if {![design_is_routed]} {
-    puts "ERROR: nets left unrouted"
-    exit 1
-  }
-  global_connect
-  write_stage 5_eco
+  if {[llength $edits] == 0 || $pass > 2} break
 
-  extract $build/5_eco.odb
-  stage_report 5_eco
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  unset_dont_use $hold_cells
+  foreach edit $edits {
+    lassign $edit iterm cell
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [iterm_name $iterm]] \
+      -location [list [expr {[ord::dbu_to_microns $x] - 1.0}] [ord::dbu_to_microns $y]] \
+      -buffer_name hold_pin -net_name hold_pin_net
+    puts "eco: $cell at [iterm_name $iterm]"
+  }
+  set_dont_use $hold_cells
+  route_changes delay_$pass $before {}
 }
 
 # mean register latency at SS and FF and the register count, which the
