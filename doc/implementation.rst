@@ -737,6 +737,13 @@ repair leaves) are therefore the LVT ``HB4xp67``, ``HB2xp67`` and ``BUFx2``,
 each only where the pin's setup slack at SS exceeds 120, 60 or 35 ps. Hold
 repair itself still picks from every hold cell.
 
+Hold repair times the nets that it tries on its own estimates, so on routed
+wires it can leave an endpoint short. After its last round, the post-route
+ECO stage therefore gives every endpoint still under 2 ps of hold at FF on
+the extracted wires one such cell at its pin, placed, routed and extracted
+in the same stage. On the derivative's partition this took the FIFO macros'
+``wen_in`` from -1.3 ps to at least +14.1 ps at sign-off (run t10-hold-1).
+
 Partition ports
 ~~~~~~~~~~~~~~~
 
