@@ -153,7 +153,8 @@ its RTL and test patches, layout script, sign-off configuration, own checks
 and hand-off views (`runs/eco1.rst`, `runs/eco1-function.rst`).
 
 Open for the derivative (release 2.0), after its first full pass: the
-partition's line-bus hold at FF (-1.3 ps), the top's M6 short beside
+partition's line-bus hold at FF (-1.3 ps, mended in the post-route ECO by
+run t10-hold-1 but not yet signed off whole), the top's M6 short beside
 `u_port0`'s pin edge, the top's static IR drop on the top region's edge rows
 (4.84%), the core skew (122.4 ps), and the closure, hand-off views and
 release that follow. Its RTL is frozen, and its bench, coverage and mutants
