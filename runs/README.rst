@@ -530,3 +530,14 @@ router's own. Cell counts exclude taps, fill and macros.
      - 38,820 / 30,270 / 30,470
      - 4,744 / 3,676 / 3,692
      - ``clean-7.rst``
+   * - t10-hold-1
+     - partition, 10 tributaries
+     - post-route ECO with the new hold step on t10-pass-1's routed database, GDS; ``signoff run --only`` slack and the layout groups (slack PASS but for the two stale pending rows, layout PASS)
+     - +1.9, all modes and corners
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 57,811
+     - 7,049
+     - ``t10-hold-1.rst``
