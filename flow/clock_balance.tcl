@@ -137,3 +137,106 @@ proc register_latency_summary {{through_gates 1} {corner slow}} {
   }
   return $summary
 }
+
+# the instance that heads a register's branch of the tree: the first clock
+# gate above it, or else the buffer that drives it
+proc branch_head {iterm} {
+  set net [$iterm getNet]
+  set head ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {$head eq ""} {
+      set head $inst
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $head
+}
+
+# Late arrivals of the core clock's registers at the slow corner, by branch,
+# as {head {min max count}}. Arrivals are read as they stand.
+proc branch_arrivals {clock} {
+  sta::worst_slack_cmd max
+  set branches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register [$inst getMaster]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {[clock_source_of [$clock_pin getNet]] ne $clock} continue
+    set arrival [get_property [get_pins [iterm_name $clock_pin]] arrival_max_rise]
+    set head [branch_head $clock_pin]
+    if {$head eq "" || ![string is double -strict $arrival]} continue
+    set key [$head getName]
+    if {[dict exists $branches $key]} {
+      lassign [dict get $branches $key] low high count
+      dict set branches $key [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [incr count]]
+    } else {
+      dict set branches $key [list $arrival $arrival 1]
+    }
+  }
+  return $branches
+}
+
+# A buffer that also drives other buffers or gates heads no branch of its
+# own, since a delay ahead of it would move the branches below it too.
+proc drives_only_registers {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![is_register [[$iterm getInst] getMaster]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Each branch that the tree brings in more than window ps ahead of its latest
+# register gets a chain of delay buffers ahead of its head, one buffer for
+# each step ps that it is short, as long as its own latest register stays
+# behind the tree's latest. The buffers are made in the database, since the
+# resizer's insert_buffer needs a legalizer that this stage has not set up.
+# Returns the number of buffers.
+proc pad_early_branches {clock window step cell} {
+  set branches [branch_arrivals $clock]
+  set latest [tcl::mathfunc::max {*}[lmap entry [dict values $branches] {lindex $entry 1}]]
+  set earliest [tcl::mathfunc::min {*}[lmap entry [dict values $branches] {lindex $entry 0}]]
+  puts [format "clock: %s registers from %.1f to %.1f ps on %d branches" $clock $earliest $latest [dict size $branches]]
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set inserted 0
+  dict for {name entry} $branches {
+    lassign $entry low high count
+    set count [expr {int(ceil(($latest - $window - $low) / $step))}]
+    set count [expr {min($count, int(floor(($latest - $high) / $step)))}]
+    if {$count <= 0} continue
+    set head [$block findInst $name]
+    set input [$head findITerm A]
+    if {$input eq "NULL"} {
+      set input [$head findITerm CLK]
+    } elseif {![drives_only_registers $head]} {
+      continue
+    }
+    lassign [$head getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set upstream [$input getNet]
+      set index [incr ::clock_delays]
+      set buffer [odb::dbInst_create $block $master clock_delay_$index]
+      set branch [odb::dbNet_create $block clock_delay_net_$index]
+      $branch setSigType CLOCK
+      $input disconnect
+      $input connect $branch
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $branch
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set input [$buffer findITerm A]
+      incr inserted
+    }
+  }
+  return $inserted
+}

@@ -1,7 +1,13 @@
 source flow/stage.tcl
 
 set step $::env(ROUTE_STEP)
-if {$step eq "global"} {
+if {$step eq "global" && [info exists ::env(CLOCK_BRANCH_WINDOW)]} {
+  # core clock branches balanced on a global route of their own
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) -log $build/logs/5_grt_clock.log \
+    flow/clock_pad.tcl >@ stdout 2>@ stderr
+  read_db $build/5_grt_clock.odb
+  source flow/clock_balance.tcl
+} elseif {$step eq "global"} {
   read_db $build/5_cts.odb
 } else {
   read_db $build/5_grt.odb
@@ -58,6 +64,12 @@ if {$step eq "global"} {
   global_connect
   check_placement -verbose
   estimate_parasitics -global_routing
+  if {[info exists ::env(CLOCK_BRANCH_WINDOW)]} {
+    set branches [branch_arrivals core_clk]
+    puts [format "clock: core_clk registers from %.1f to %.1f ps on %d branches after repair" \
+      [tcl::mathfunc::min {*}[lmap entry [dict values $branches] {lindex $entry 0}]] \
+      [tcl::mathfunc::max {*}[lmap entry [dict values $branches] {lindex $entry 1}]] [dict size $branches]]
+  }
   write_guides $build/5_grt.guide
   write_stage 5_grt
   source flow/stage_report.tcl

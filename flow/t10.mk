@@ -15,6 +15,9 @@ T10_ENV := GMPD_TRIBUTARIES=10 PARTITION_BUILD=$(T10_PORT) TOP_BUILD=$(T10_TOP)
 $(eval $(call patched_copy,$(T10),$(ECO1_PATCHES) eco/t10_counter_saturation.patch))
 
 LEVEL_ENV_gmpd_port_t10 := $(T10_ENV)
+# The partition's core clock branches are balanced again on the global
+# route, within 45 ps of the latest (doc/implementation.rst, Release 2.0).
+GRT_ENV_gmpd_port_t10 := CLOCK_BRANCH_WINDOW=45
 LEVEL_ENV_gmpd_top_t10 := $(T10_ENV)
 SOURCES_gmpd_port_t10 := $(T10)/applied
 SOURCES_gmpd_top_t10 := $(T10)/applied
