@@ -51,8 +51,8 @@ endef
 
 # partition and top, per level: $(1) is the build folder, $(2) the module.
 # LEVEL_ENV_$(1) names the folders of the partition and the top that the level
-# reads, and the tributary count of a derivative. GRT_ENV_$(1) holds settings
-# of the global-route stage alone.
+# reads, and the tributary count of a derivative. GRT_ENV_$(1) and ECO_ENV_$(1)
+# hold settings of the global-route and post-route ECO stages alone.
 define level_rules
 $(BUILD)/$(1)/synth.sha: $(SOURCES_$(1)) FORCE
 	$$(call checksum,$(RTL_FILES_$(1)) flow/synth.tcl flow/platform.tcl $(ABC_SCRIPT),$(RTL_FILES_$(1)) $(CLOCK_PERIOD_PS) $(LEVEL_ENV_$(1)))
@@ -95,7 +95,7 @@ $(BUILD)/$(1)/route.sha: FORCE
 	$$(call checksum,flow/route.tcl flow/platform.tcl flow/stage.tcl,$(LEVEL_ENV_$(1)))
 
 $(BUILD)/$(1)/eco.sha: FORCE
-	$$(call checksum,flow/eco.tcl flow/hold_delays.tcl flow/extract.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(2)),$(SDC_$(2)) $(LEVEL_ENV_$(1)))
+	$$(call checksum,flow/eco.tcl flow/clock_balance.tcl flow/hold_delays.tcl flow/extract.tcl flow/stage_report.tcl flow/platform.tcl flow/stage.tcl $(SDC_$(2)),$(SDC_$(2)) $(LEVEL_ENV_$(1)) $(ECO_ENV_$(1)))
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/cts.sha
 	$$(call timed,$(BUILD)/$(1),LEVEL=$(2) BUILD_DIR=$$(@D) $(LEVEL_ENV_$(1)) SDC_FILE=$(SDC_$(2)) $(OPENROAD) $$(@D)/logs/5_cts.log flow/cts.tcl)
@@ -107,7 +107,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_grt.odb $(BUILD)/$(1)/route.sha
 	$$(call timed,$(BUILD)/$(1),LEVEL=$(2) BUILD_DIR=$$(@D) $(LEVEL_ENV_$(1)) SDC_FILE=$(SDC_$(2)) ROUTE_STEP=detail $(OPENROAD) $$(@D)/logs/5_route.log flow/route.tcl)
 
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/eco.sha
-	$$(call timed,$(BUILD)/$(1),LEVEL=$(2) BUILD_DIR=$$(@D) $(LEVEL_ENV_$(1)) SDC_FILE=$(SDC_$(2)) $(OPENROAD) $$(@D)/logs/5_eco.log flow/eco.tcl)
+	$$(call timed,$(BUILD)/$(1),LEVEL=$(2) BUILD_DIR=$$(@D) $(LEVEL_ENV_$(1)) $(ECO_ENV_$(1)) SDC_FILE=$(SDC_$(2)) $(OPENROAD) $$(@D)/logs/5_eco.log flow/eco.tcl)
 endef
 
 # partition views for the top, one session per corner; $(1) is the

@@ -1074,3 +1074,52 @@ partition's registers, 15 ps between the four partition pins, 25 ps in hand.
 The partition strip is 25.1 µm wider and 15.1 µm taller, and its tree spans
 about 1.4 times as many registers. The first pass's figures are in
 ``runs/t10-pass-1.rst``.
+
+Core clock tree
+~~~~~~~~~~~~~~~
+
+The partition's tree is built by the tree builder as in release 1.x: an
+H-tree of LVT buffers to register clusters of at most 20 sinks within 20 µm,
+the clock gates on a tree of their own, and the macros hung afterwards on a
+tap about 60 ps ahead of the registers. At ten tributaries this left the
+registers spread over 97 ps on the routed wires of the first pass, against
+the partition's 60 ps share. The builder balances its branches on the
+placement's estimate, where the spread was 54 ps. On the global route, the
+branches that the router takes round the FIFO column (the ungated registers
+west of x = 40 µm, 22 ps late) and the gated branches of the odd tributaries'
+assembly and holding words, which spread over 45 x 66 µm around the
+elastic-buffer banks (up to 45 ps late), came out later than the builder had
+them, and the post-route repair of clock-pin slew split three of those
+leaves, adding up to 25 ps more.
+
+The derivative's tree is therefore balanced on routed wires, from its latest
+branch downwards. A branch is the set of registers behind one clock gate, or
+behind one leaf buffer that drives registers only. Before the global-route
+stage, the tree is routed globally on its own (``flow/clock_pad.tcl``) and
+every branch whose earliest register lies more than 45 ps ahead of the
+latest register gets a chain of BUFx4 delay buffers ahead of its head, one
+for each 30 ps that it is short, as long as the branch's own latest register
+stays behind the tree's latest. The global-route stage then routes and
+repairs the balanced tree afresh. After detailed routing, the post-route ECO
+reads the branches again on the extracted wires and pads those still short
+in the same way, ahead of its timing repair. Padding from the latest branch
+leaves the insertion delay where that branch puts it, so the partition's
+mean latency rises and its latest does not. The top's feed follows the
+partition's mean, as in release 1.x, since its root delay is set from the
+latency that the partition's routed run writes.
+
+.. list-table:: Core clock budget at SS, ten tributaries
+   :header-rows: 1
+
+   * - part
+     - budget
+   * - spread of a partition's registers behind its ``core_clk`` pin
+     - 60 ps; branches padded to within 45 ps of the latest
+   * - spread of the four partition pins' arrivals
+     - 15 ps
+   * - top's own registers
+     - inside the partitions' window
+   * - margin
+     - 25 ps
+   * - insertion delay, all five instances
+     - at most 595 ps; about 195 ps of feed and 365 ps inside the partition

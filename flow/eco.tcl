@@ -203,6 +203,27 @@ proc route_changes {round before rerouted} {
   stage_report 5_eco
 }
 
+# core clock branches on the extracted wires
+# The global route stage balanced the branches on its own estimate, and the
+# routed tree moves them by up to 30 ps. Branches still more than the window
+# ahead of the latest get delay buffers here, ahead of the timing repair.
+if {[info exists ::env(CLOCK_BRANCH_WINDOW)]} {
+  source flow/clock_balance.tcl
+  set ::clock_delays [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clock_delay_*]]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  set inserted [pad_early_branches core_clk $::env(CLOCK_BRANCH_WINDOW) 30.0 BUFx4_ASAP7_75t_L]
+  puts "eco: $inserted delay buffers ahead of early clock branches"
+  route_changes clock $before {}
+  set branches [branch_arrivals core_clk]
+  puts [format "eco: core_clk registers from %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}[lmap entry [dict values $branches] {lindex $entry 0}]] \
+    [tcl::mathfunc::max {*}[lmap entry [dict values $branches] {lindex $entry 1}]]]
+}
+
 set ::clock_splits 0
 for {set round 1} {$round <= 2} {incr round} {
   set slow [slow_clock_pins]

@@ -16,8 +16,10 @@ $(eval $(call patched_copy,$(T10),$(ECO1_PATCHES) eco/t10_counter_saturation.pat
 
 LEVEL_ENV_gmpd_port_t10 := $(T10_ENV)
 # The partition's core clock branches are balanced again on the global
-# route, within 45 ps of the latest (doc/implementation.rst, Release 2.0).
+# route and on the routed wires, within 45 ps of the latest
+# (doc/implementation.rst, Release 2.0).
 GRT_ENV_gmpd_port_t10 := CLOCK_BRANCH_WINDOW=45
+ECO_ENV_gmpd_port_t10 := CLOCK_BRANCH_WINDOW=45
 # The top's grid drops the partitions' halo on their pin edges, so that its
 # M5 straps reach the top region's outermost rails. Only the top reads it, so
 # the partition's stamps stay as they are.
