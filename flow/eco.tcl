@@ -222,6 +222,53 @@ if {[info exists ::env(CLOCK_BRANCH_WINDOW)]} {
   puts [format "eco: core_clk registers from %.1f to %.1f ps" \
     [tcl::mathfunc::min {*}[lmap entry [dict values $branches] {lindex $entry 0}]] \
     [tcl::mathfunc::max {*}[lmap entry [dict values $branches] {lindex $entry 1}]]]
+
+  # macros against the registers' new mean
+  # The padding moves the registers' mean later and leaves the macros where
+  # the tree stage hung them. At 44 ps ahead of the mean, bank 0's write data
+  # from eb_write missed setup by 4.5 ps (first ECO of run t10-pass-2), while
+  # at about 0 ps ahead (t10-pass-1) both setup and hold into the macros met.
+  # A macro more than 35 ps ahead gets delay buffers ahead of its clock
+  # buffer, 30 ps each, towards 20 ps ahead.
+  set mean [dict get [register_mean_latency] core_clk]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {rclk wclk} || [$iterm getNet] eq "NULL"} continue
+      if {[clock_source_of [$iterm getNet]] ne "core_clk"} continue
+      set driver [[[$iterm getNet] getFirstOutput] getInst]
+      if {[dict exists $drivers [$driver getName]]} continue
+      set offset [expr {$mean - [pin_latency $iterm]}]
+      set count [expr {$offset > 35.0 ? int(round(($offset - 20.0) / 30.0)) : 0}]
+      dict set drivers [$driver getName] $count
+      puts [format "eco: %s/%s %.1f ps ahead of the registers' mean, %d delay buffers" \
+        [$inst getName] [[$iterm getMTerm] getName] $offset $count]
+      set input [$driver findITerm A]
+      lassign [$driver getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        set upstream [$input getNet]
+        set index [incr ::clock_delays]
+        set buffer [odb::dbInst_create $block $master clock_delay_$index]
+        set branch [odb::dbNet_create $block clock_delay_net_$index]
+        $branch setSigType CLOCK
+        $input disconnect
+        $input connect $branch
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm Y] connect $branch
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set input [$buffer findITerm A]
+      }
+    }
+  }
+  route_changes macros $before {}
 }
 
 set ::clock_splits 0
