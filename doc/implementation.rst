@@ -1108,6 +1108,17 @@ mean latency rises and its latest does not. The top's feed follows the
 partition's mean, as in release 1.x, since its root delay is set from the
 latency that the partition's routed run writes.
 
+The padding leaves the macros where the tree stage hung them, while the
+registers' mean moves later, so the post-route ECO then pads each core macro
+clock pin that stands more than 35 ps ahead of the registers' new mean
+towards 20 ps ahead. At 44 ps ahead, bank 0's write data from ``eb_write``
+missed setup by 4.5 ps. The macros therefore stand 17 to 36 ps ahead of the
+registers at SS, not the 60 ps of the hold plan, and flop-to-macro hold is
+met by the repair's delay cells where the offset does not cover it. On run
+t10-pass-2 the partition's registers spread over 55.4 ps at SS, with a mean
+of 341.0 ps, and the flat check reads 64.1 ps of skew and 563.5 ps of
+insertion over the five instances (``runs/t10-pass-2.rst``).
+
 .. list-table:: Core clock budget at SS, ten tributaries
    :header-rows: 1
 
@@ -1122,4 +1133,4 @@ latency that the partition's routed run writes.
    * - margin
      - 25 ps
    * - insertion delay, all five instances
-     - at most 595 ps; about 195 ps of feed and 365 ps inside the partition
+     - at most 595 ps; about 170 ps of feed and 390 ps to the partition's latest register

@@ -552,3 +552,36 @@ router's own. Cell counts exclude taps, fill and macros.
      - 57,811
      - 7,049
      - ``t10-hold-1.rst``
+   * - t10-clock-1
+     - partition, 10 tributaries
+     - clock tree trials on t10-pass-1's databases: tree builder settings, gate cloning, padding at global route and on the extracted wires
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``t10-clock-1.rst``
+   * - t10-pass-2
+     - partition, 10 tributaries
+     - GDS, abstract, whole ``signoff run`` (PASS); own checks PASS
+     - +1.5 / +7.3 (flow)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0
+     - 58,563
+     - 7,126
+     - ``t10-pass-2.rst``
+   * - t10-pass-2
+     - top, 10 tributaries
+     - GDS, whole ``signoff run`` (PASS); own checks PASS
+     - +14.4 / +38.0 / APB met (sign-off and flow)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 29,849
+     - 3,661
+     - ``t10-pass-2.rst``

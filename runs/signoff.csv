@@ -20,19 +20,19 @@ gmpd_port_t10,bench_cycles,176920
 gmpd_port_t10,bench_port_gbps,100.37
 gmpd_port_t10,bench_window_end_ns,122374
 gmpd_port_t10,bench_window_start_ns,112832
-gmpd_port_t10,cell_area_um2,7048.29
+gmpd_port_t10,cell_area_um2,7125.89
 gmpd_port_t10,core_area_um2,15105.3
 gmpd_port_t10,die_area_um2,15684.8
 gmpd_port_t10,excepted_endpoints,84
 gmpd_port_t10,exceptions,8
-gmpd_port_t10,hold_slack_ns,-0.001315
+gmpd_port_t10,hold_slack_ns,0.002772
 gmpd_port_t10,max_delays_ns,0.9542
 gmpd_port_t10,period_ns,0.9542
-gmpd_port_t10,power_mw,49.0906
-gmpd_port_t10,setup_slack_ns,0.001916
+gmpd_port_t10,power_mw,50.4325
+gmpd_port_t10,setup_slack_ns,0.001492
 gmpd_port_t10,synth_cells,59154
 gmpd_port_t10,timed_endpoints,25582
-gmpd_port_t10,wire_length_um,348647
+gmpd_port_t10,wire_length_um,349397
 gmpd_top,bench_cycles,122430
 gmpd_top,bench_port_gbps,60.2
 gmpd_top,bench_window_end_ns,76857
@@ -71,16 +71,16 @@ gmpd_top_t10,bench_cycles,176920
 gmpd_top_t10,bench_port_gbps,100.37
 gmpd_top_t10,bench_window_end_ns,122374
 gmpd_top_t10,bench_window_start_ns,112832
-gmpd_top_t10,cell_area_um2,3664.99
+gmpd_top_t10,cell_area_um2,3661.08
 gmpd_top_t10,core_area_um2,71953.2
 gmpd_top_t10,die_area_um2,72571
 gmpd_top_t10,excepted_endpoints,1038
 gmpd_top_t10,exceptions,16
-gmpd_top_t10,hold_slack_ns,0.006546
+gmpd_top_t10,hold_slack_ns,0.005727
 gmpd_top_t10,max_delays_ns,5.9542
 gmpd_top_t10,period_ns,0.9542
-gmpd_top_t10,power_mw,214.522
-gmpd_top_t10,setup_slack_ns,0.010232
+gmpd_top_t10,power_mw,219.91
+gmpd_top_t10,setup_slack_ns,0.014376
 gmpd_top_t10,synth_cells,28440
 gmpd_top_t10,timed_endpoints,12582
-gmpd_top_t10,wire_length_um,194197
+gmpd_top_t10,wire_length_um,193318

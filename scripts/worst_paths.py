@@ -2,7 +2,7 @@
 """Prints the worst setup path at SS and the worst hold path at FF (func mode)
 of each level from sign-off's timing reports, for the run records.
 
-usage: worst_paths.py SIGNOFF_DIR RUN_NAME
+usage: worst_paths.py SIGNOFF_DIR RUN_NAME [LEVEL ...]
 """
 import re
 import sys
@@ -29,10 +29,11 @@ def worst_path(report):
 def main():
     signoff_dir = Path(sys.argv[1])
     run = sys.argv[2]
+    levels = sys.argv[3:] or ["gmpd_port", "gmpd_top", "gmpd_top_eco1", "gmpd_port_t10", "gmpd_top_t10"]
     print(f"Worst paths of run {run}, from sign-off's timing reports (func mode),")
     print("written by scripts/worst_paths.py: the path of least slack in setup.rpt")
-    print("at SS and in hold.rpt at FF, for each level, ECO 1's top and the derivative's levels.")
-    for level in ("gmpd_port", "gmpd_top", "gmpd_top_eco1", "gmpd_port_t10", "gmpd_top_t10"):
+    print(f"at SS and in hold.rpt at FF, for {', '.join(levels)}.")
+    for level in levels:
         for corner, check in (("SS", "setup"), ("FF", "hold")):
             print(f"\n===== {level}, {check}, {corner}")
             print(worst_path(signoff_dir / level / "timing" / "func" / corner / f"{check}.rpt"))

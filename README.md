@@ -48,7 +48,7 @@ Every figure of release 1.1 comes from run clean-6 (`runs/eco1.rst`,
 (below), with 10 of the 9,478 RTL compare points left to random runs where
 1.0 had 7.
 
-## Derivative with ten tributaries (release 2.0): first full pass, not signed off
+## Derivative with ten tributaries (release 2.0): both levels signed off
 
 The derivative is the same design at ten tributaries a port, all 80 ODU4
 slots and 100.4 Gb/s a port, with release 1.1's saturating counters. It is
@@ -56,31 +56,36 @@ built from the same sources: the package reads `GMPD_TRIBUTARIES`, six by
 default, and `make` builds `gmpd_port_t10` and `gmpd_top_t10` from a copy of
 `rtl/` and `tb/` with ECO 1's patches and the count set to ten
 (`flow/t10.mk`). Its RTL is frozen at commit 3fc77ef
-(`runs/t10-rtl-freeze.rst`). Run t10-pass-1 took both levels from synthesis
-to GDS on that commit and ran `signoff run` on both (`runs/t10-pass-1.rst`,
-pictures and congestion maps there). Release 1.x was rebuilt beside it in
-run clean-7 and still gives SIGNOFF PASS at every level, with netlists
-byte-equal to run clean-6's (`runs/clean-7.rst`).
+(`runs/t10-rtl-freeze.rst`). Run t10-pass-2 rebuilt both levels on the flow
+of commit 125ee88 and `signoff run` gives SIGNOFF PASS on both, die-area
+goals included (`runs/t10-pass-2.rst`, pictures and worst paths there). The
+first pass's four misses were closed as recorded in `runs/t10-clock-1.rst`
+(core clock tree), `runs/t10-hold-1.rst` (line-bus hold) and
+`runs/t10-pdn-1.rst` (the top's grid: M6 short and static drop).
 
 | figure | target | partition | top | where |
 |---|---|---|---|---|
-| setup at SS, func | 0 ps | +1.9 ps | +10.2 ps | sign-off |
-| hold at FF | 0 ps | -1.3 ps (2 line-bus endpoints, open) | +6.5 ps | sign-off |
-| flat setup at SS, hold at FF | 0 ps | +2 ps, +4 ps | | own check `flat_timing` |
-| core insertion, skew (flat, SS) | 595 ps, 100 ps | 556.3 ps, 122.4 ps (open) | | own check `clock_tree` |
-| outline | 2:1, 52% | 186.19 x 84.24 µm, 52.9% | 190.90 x 380.16 µm, 53.5% | own check `level_area` |
-| hold buffers | under 10% | 1.86% of cell area | | own check `hold_buffers` |
-| static IR drop (estimate) | 1%, 2% | 0.76% | 4.84% (open) | sign-off |
-| routing | clean | clean | one short on M6 (open) | sign-off |
+| setup at SS, func | 0 ps | +1.5 ps | +14.4 ps | sign-off |
+| hold at FF | 0 ps | +2.8 ps | +5.7 ps | sign-off |
+| flat setup at SS, hold at FF, both modes | 0 ps | +1 ps, +2 ps | | own check `flat_timing` |
+| core insertion, skew (flat, SS) | 595 ps, 100 ps | 563.5 ps, 64.1 ps (364.5 ps, 50.6 ps at FF) | | own check `clock_tree` |
+| partition register skew, insertion (SS) | 60 ps share | 55.4 ps, 341.0 ps | | sign-off `clock_skew_ns`, `clock_latency_ns` |
+| die area (goal) | at most 16,000 µm², 74,000 µm² | 15,685 µm² | 72,571 µm² | sign-off `goals` |
+| outline, utilization | 2:1, 52% | 186.19 x 84.24 µm, 53.4% | 190.90 x 380.16 µm, 53.5% | own check `level_area` |
+| hold buffers | under 10% | 2.13% of cell area: cross-domain 0.50, macro 0.27, scan 1.16, other 0.20 | | own check `hold_buffers` |
+| static IR drop (estimate) | 1%, 2% | 0.76% | 1.24% | sign-off |
+| power at TT (estimate) | | 50.4 mW | 219.9 mW with four partitions | sign-off |
+| routing, DRC, LVS | clean | clean | clean | sign-off |
 | throughput a port | at least 100 Gb/s | 100.37 Gb/s | 100.37 Gb/s | bench `workload` |
-| mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 (run t10-mut-4) | 27 of 30, 19 of 20 | `signoff run` |
+| mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 | `signoff run` |
 
-Every other sign-off check of both levels passed on run t10-pass-1, as did
-the scan and reset simulations. The misses stand in `signoff/pending`, with
-the core skew, which the locked pending list cannot hold, in the run record.
-Run again on the same layouts with those rows (run t10-signoff-2), the
-partition gives SIGNOFF OPEN with only its hold open, and the top SIGNOFF
-OPEN with routing, LVS, IR drop and levels open.
+The scan shift simulations (13 chains) and the four-state reset simulation
+pass on both final netlists. Release 1.x's flow takes none of the
+derivative's steps: each is started by a setting in the derivative's stage
+environments (`flow/t10.mk`). On copies of run clean-7's routed 1.x
+partition and top, the global-route, detailed-route, ECO and final stages of
+this flow wrote final netlists byte-equal to run clean-6's; release 1.x was
+not rebuilt whole and not signed off again in this pass.
 
 ## Release 1.0: targets and results
 
@@ -152,13 +157,22 @@ as required; `make handoff` (`doc/handoff.rst`); ECO 1 (release 1.1), with
 its RTL and test patches, layout script, sign-off configuration, own checks
 and hand-off views (`runs/eco1.rst`, `runs/eco1-function.rst`).
 
-Open for the derivative (release 2.0), after its first full pass: the
-partition's line-bus hold at FF (-1.3 ps, mended in the post-route ECO by
-run t10-hold-1 but not yet signed off whole), the top's M6 short beside
-`u_port0`'s pin edge, the top's static IR drop on the top region's edge rows
-(4.84%), the core skew (122.4 ps), and the closure, hand-off views and
-release that follow. Its RTL is frozen, and its bench, coverage and mutants
-pass (`runs/t10-function.rst`, `runs/t10-mutants.rst`).
+Closed for the derivative (release 2.0): its RTL, bench, coverage and
+mutants (`runs/t10-function.rst`, `runs/t10-mutants.rst`), and the closure of
+both levels to SIGNOFF PASS with every own check passing on run t10-pass-2
+(`runs/t10-pass-2.rst`). Open for the derivative: its hand-off views
+(`make handoff` at ten, with the hand-off SDC of each mode), the single
+`make signoff` run through releases 1.0, 1.1 and 2.0 from an empty build
+folder, and `signoff run --release` on both derivative levels. At six
+tributaries the write-bound check still counts from the load; mutant 109 of
+the partition's draw at ten survives (status records of disabled
+tributaries); `counter_saturation` at ten saturates six tributaries a port;
+mutant 13's catch rests on one seed. At the top's clock tree stage the
+partitions' pins read 157 to 188 ps on the placement's estimate (ports 1 and
+2 early, 0 and 3 late), against a 15 ps share; the flat skew is met with the
+partition's own spread below its share. The macros' clock pins stand 17 to
+36 ps ahead of the registers' mean at SS, short of the hold plan's 60 ps,
+because bank 0's write data missed setup at 44 ps ahead.
 
 Open for release 1.x, none of which is a sign-off item:
 
@@ -171,7 +185,8 @@ Open for release 1.x, none of which is a sign-off item:
   ends it, no beat carries column index 255.
 - The clock-slew repair of the flow's post-route ECO stage (`flow/eco.tcl`,
   sizing up or splitting a leaf) had no slow clock pin to repair on runs
-  clean-5 and clean-6, so that path has not run on a design.
+  clean-5 and clean-6. It has run on the derivative's partition only (split
+  leaves of tributaries 3 and 9 on runs t10-pass-1 and t10-pass-2).
 - The top has no timing view of its own; the hand-off gives its netlist, SPEF
   and SDC.
 - The mutant draw on release 1.1's RTL has no mutant in the new saturation
