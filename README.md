@@ -172,7 +172,9 @@ partitions' pins read 157 to 188 ps on the placement's estimate (ports 1 and
 2 early, 0 and 3 late), against a 15 ps share; the flat skew is met with the
 partition's own spread below its share. The macros' clock pins stand 17 to
 36 ps ahead of the registers' mean at SS, short of the hold plan's 60 ps,
-because bank 0's write data missed setup at 44 ps ahead.
+because bank 0's write data missed setup at 44 ps ahead. Two `make`
+invocations in one build folder at once can race on the derivative's
+patched-copy stamp (`build/t10/sources.sha`), and one then stops.
 
 Open for release 1.x, none of which is a sign-off item:
 
