@@ -218,8 +218,8 @@ own output folder under `build/ci/`:
 - `scripts/check_floorplan.tcl` on the placed partition, and on a copy with a
   mirrored FIFO macro, where it must fail.
 
-On a clean clone of commit 3d13316 with an empty HOME, `.ci/run` passed in
-19 minutes 48 seconds at eight threads.
+On a clean clone of commit d2d597e with an empty HOME, `.ci/run` passed in
+21 minutes 45 seconds at eight threads.
 
 `make signoff` builds both levels from the checkout to GDS, then ECO 1 on
 the top's routed database (`eco/eco1.mk`) and both levels of the derivative
