@@ -257,7 +257,8 @@ class LineSide:
                     self.lose_lock()
                 self.previous_bad = self.frame_bad
                 self.frame_bad = not start_good
-                self.frame_mfas = mfas
+                # Judged against the sequence from lock, so one wrong MFAS byte is one bad frame.
+                self.frame_mfas = (self.frame_mfas + 1) % 256
             elif sof:
                 # A frame start elsewhere makes the frame it falls in bad, not the next one.
                 if self.previous_bad:
@@ -312,6 +313,7 @@ class Demapper:
         self.reference_omfi: int | None = None
         self.matches = 0
         self.frame_omfi = 0
+        self.candidate_omfi: int | None = None
         self.jc = bytearray(6)
 
         self.assembly = {tributary: bytearray(WORD_BYTES) for tributary in owned}
@@ -357,8 +359,12 @@ class Demapper:
         self.active = False
         self.previous_column = None
         self.reference_omfi = None
+        self.candidate_omfi = None
         self.matches = 0
         for tributary in self.tributaries:
+            # A Cm from before the loss describes no later multiframe; CnD in use stays.
+            self.cm_next[tributary] = None
+            self.cnd_next[tributary] = self.cnd_used[tributary]
             self.assembly[tributary] = bytearray(WORD_BYTES)
             self.running[tributary] = False
             self.acc[tributary] = 0
@@ -376,7 +382,8 @@ class Demapper:
             self.clear_alignment()
         self.previous_column = column
         if column == 0:
-            if sof:
+            # Once tracking, rows follow the column index and a start elsewhere is ignored.
+            if sof and (not self.tracking or self.row == ROWS - 1):
                 self.tracking = True
                 self.row = 0
             elif self.tracking:
@@ -409,7 +416,17 @@ class Demapper:
                 if self.matches == 2:
                     self.aligned = True
                     self.result.aligned_frames.append(self.frame)
-            self.reference_omfi = omfi
+                self.reference_omfi = omfi if omfi < FRAMES_PER_MULTIFRAME else None
+            elif omfi == self.frame_omfi:
+                self.reference_omfi = omfi
+                self.candidate_omfi = None
+            elif self.candidate_omfi is not None and omfi == (self.candidate_omfi + 1) % FRAMES_PER_MULTIFRAME:
+                # A new sequence is taken once the next frame confirms it.
+                self.reference_omfi = omfi
+                self.candidate_omfi = None
+            else:
+                self.reference_omfi = self.frame_omfi
+                self.candidate_omfi = omfi if omfi < FRAMES_PER_MULTIFRAME else None
 
     def start_frame(self) -> None:
         self.active = self.aligned
