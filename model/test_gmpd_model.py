@@ -2,9 +2,9 @@ import random
 import unittest
 
 from model.gmpd_model import (
-    BEATS_PER_FRAME, FRAMES_PER_MULTIFRAME, LANES, LOST, MFAS_LANE, PM, SLOTS, JcRecord, LineSide, Slot,
-    crc5, crc8, demap, is_data, jc_bytes, jc_omfi, make_slot_map, map_frames,
-    slot_at, tributary_slots)
+    BEATS_PER_FRAME, BEATS_PER_ROW, FRAMES_PER_MULTIFRAME, LANES, LOST, MFAS_LANE, OMFI_LANE, PM, ROUNDS_PER_FRAME,
+    SLOTS, WORD_BYTES, Demapper, JcRecord, LineSide, Slot, crc5, crc8, demap, is_data, jc_bytes, jc_omfi,
+    make_slot_map, map_frames, slot_at, tributary_slots)
 
 
 def polynomial_remainder(value: int, width: int, polynomial: int, degree: int) -> int:
@@ -314,6 +314,179 @@ class LockTest(unittest.TestCase):
         for tributary, words in result.words.items():
             self.assertLess(len(words), len(self.mapped.words[tributary]))
             self.assertEqual(words, self.mapped.words[tributary][:len(words)])
+
+
+def set_start(beats, frame, beat, sof):
+    position = frame * BEATS_PER_FRAME + beat
+    beats[position] = (sof, beats[position][1])
+
+
+def set_byte(beats, frame, beat, lane, value):
+    position = frame * BEATS_PER_FRAME + beat
+    sof, data = beats[position]
+    beats[position] = (sof, data[:lane] + bytes([value % 256]) + data[lane + 1:])
+
+
+class LineErrorTest(unittest.TestCase):
+    # multiframes start at frames 0, 22, 102 and 182, and the JC of tributaries 2 and 5 is in
+    # frames 6, 7, 86, 87, 166 and 167 (OMFI 64 and 65). Cm changes in every multiframe, so a
+    # missed multiframe start or a lost JC changes the words.
+    slot_map = make_slot_map({2: range(65, 80, 2), 5: range(66, 81, 2)})
+    cm_plan = {2: [13732, 13733, 13734, 13735], 5: [13740, 13741, 13742, 13743]}
+    cnd = {2: 17, 5: 900}
+
+    @classmethod
+    def map(cls, frames):
+        rng = random.Random(28)
+        payload = {tributary: iter(rng.randbytes(frames * ROUNDS_PER_FRAME * WORD_BYTES)) for tributary in (2, 5)}
+        return map_frames(cls.slot_map, cls.cm_plan, cls.cnd, payload, frames, omfi=58, mfas=250)
+
+    @classmethod
+    def setUpClass(cls):
+        cls.short = cls.map(110)
+        cls.long = cls.map(190)
+
+    def assert_clean(self, beats, aligned_frames=(4,)):
+        result = demap(beats, self.slot_map)
+        self.assertEqual(result.lock_losses, 0)
+        self.assertEqual(result.aligned_frames, list(aligned_frames))
+        self.assertEqual(result.words, self.short.words)
+        self.assertEqual(result.crc8_errors, {2: 0, 5: 0})
+        for tributary, plan in self.cm_plan.items():
+            self.assertEqual([(cm, cnd) for frame, cm, cnd in result.applied[tributary]],
+                             [(cm, self.cnd[tributary]) for cm in plan[:2]])
+
+    def assert_resumed(self, result, applied):
+        # words up to the loss, none in multiframe 2, then all of multiframe 3
+        for tributary, words in result.words.items():
+            counts = self.long.word_counts[tributary]
+            tail = self.long.words[tributary][sum(counts[:3]):]
+            head = len(words) - len(tail)
+            self.assertTrue(tail)
+            self.assertTrue(0 <= head <= counts[1])
+            self.assertEqual(words, self.long.words[tributary][:head] + tail)
+            # the CnD in use is kept over the loss
+            plan = self.cm_plan[tributary]
+            self.assertEqual([(cm, cnd) for frame, cm, cnd in result.applied[tributary]],
+                             [(None if multiframe is None else plan[multiframe], self.cnd[tributary])
+                              for multiframe in applied])
+
+    def test_alignment_loss_discards_pending_cm(self):
+        # JC frames 86 and 87 pass while the port is not aligned, so multiframe 2 is stuff
+        with self.subTest("missing frame starts"):
+            beats = list(self.long.beats)
+            for frame in (83, 84):
+                set_start(beats, frame, 0, False)
+            result = demap(beats, self.slot_map)
+            self.assertEqual(result.lock_losses, 1)
+            self.assertEqual(len(result.aligned_frames), 2)
+            self.assert_resumed(result, [0, None, 2])
+
+        # line reset from frame 85 to 88, as dropped beats and a new line side
+        with self.subTest("line reset"):
+            demapper = Demapper(self.slot_map)
+            for position, (sof, data) in enumerate(self.long.beats):
+                if position == 89 * BEATS_PER_FRAME:
+                    demapper.line = LineSide()
+                if not 85 * BEATS_PER_FRAME <= position < 89 * BEATS_PER_FRAME:
+                    demapper.push(sof, data)
+            result = demapper.finish()
+            self.assertEqual(len(result.aligned_frames), 2)
+            self.assert_resumed(result, [0, None, 2])
+
+    def test_misplaced_start_while_tracking(self):
+        # frame 86 carries the JC of tributary 2, and frame 101 ends multiframe 1
+        for row in (2, 3, 4):
+            with self.subTest(row=row):
+                beats = list(self.short.beats)
+                for frame in (86, 101):
+                    set_start(beats, frame, 0, False)
+                    set_start(beats, frame, (row - 1) * BEATS_PER_ROW, True)
+                self.assert_clean(beats)
+        with self.subTest("second start in row 2"):
+            beats = list(self.short.beats)
+            for frame in (86, 101):
+                set_start(beats, frame, BEATS_PER_ROW, True)
+            self.assert_clean(beats)
+
+    def test_single_wrong_omfi(self):
+        row_4 = 3 * BEATS_PER_ROW
+        with self.subTest("frame before a multiframe start"):
+            beats = list(self.short.beats)
+            set_byte(beats, 101, row_4, OMFI_LANE, 40)
+            self.assert_clean(beats)
+
+        # OMFI 64 in frame 85 would give the JC of tributary 2 to tributary 5
+        with self.subTest("frame before a JC frame"):
+            beats = list(self.short.beats)
+            set_byte(beats, 85, row_4, OMFI_LANE, 64)
+            self.assert_clean(beats)
+
+        # the frame after the first error confirms the old sequence, so 31 is no confirmation of 30
+        with self.subTest("two errors ten frames apart"):
+            beats = list(self.short.beats)
+            set_byte(beats, 91, row_4, OMFI_LANE, 30)
+            set_byte(beats, 101, row_4, OMFI_LANE, 31)
+            self.assert_clean(beats)
+
+        # 120 is 40 modulo 80, and 41 follows it
+        with self.subTest("above 79 while aligned"):
+            beats = list(self.short.beats)
+            set_byte(beats, 100, row_4, OMFI_LANE, 120)
+            set_byte(beats, 101, row_4, OMFI_LANE, 41)
+            self.assert_clean(beats)
+
+        # 140 is 60 modulo 80 and frame 3 carries OMFI 61, so alignment comes one frame later
+        with self.subTest("above 79 while acquiring"):
+            beats = list(self.short.beats)
+            set_byte(beats, 2, row_4, OMFI_LANE, 140)
+            self.assert_clean(beats, aligned_frames=(5,))
+
+        # lock falls at frame 175 and alignment returns in frame 180, so 31 in frame 181 must not
+        # confirm the 30 of frame 174. The demapper numbers frames by their starts, so after the
+        # missing ones its numbers are two lower.
+        with self.subTest("candidate before a lock loss"):
+            beats = list(self.long.beats)
+            for frame in (174, 175):
+                set_start(beats, frame, 0, False)
+            set_byte(beats, 174, row_4, OMFI_LANE, 30)
+            set_byte(beats, 181, row_4, OMFI_LANE, 31)
+            result = demap(beats, self.slot_map)
+            self.assertEqual(result.lock_losses, 1)
+            self.assertEqual(result.aligned_frames, [4, 178])
+            for tributary, plan in self.cm_plan.items():
+                self.assertEqual([(frame, cm) for frame, cm, cnd in result.applied[tributary]],
+                                 [(22, plan[0]), (102, plan[1]), (180, None)])
+                words = result.words[tributary]
+                self.assertEqual(words, self.long.words[tributary][:len(words)])
+
+    def test_omfi_jump_taken_after_confirmation(self):
+        # from frame 8 on the OMFI runs 10 ahead, so multiframe 1 starts at frame 12, not 22.
+        # Frame 10 repeats the OMFI of frame 9, which must not count as a confirmation.
+        beats = list(self.short.beats[:24 * BEATS_PER_FRAME])
+        for frame in range(8, 24):
+            set_byte(beats, frame, 3 * BEATS_PER_ROW, OMFI_LANE, (58 + frame + 10) % FRAMES_PER_MULTIFRAME)
+        set_byte(beats, 10, 3 * BEATS_PER_ROW, OMFI_LANE, 77)
+        result = demap(beats, self.slot_map)
+        self.assertEqual(result.aligned_frames, [4])
+        for tributary, plan in self.cm_plan.items():
+            self.assertEqual([(frame, cm) for frame, cm, cnd in result.applied[tributary]], [(12, plan[0])])
+
+    def test_single_wrong_mfas(self):
+        with self.subTest("one frame"):
+            beats = list(self.short.beats)
+            set_byte(beats, 101, 0, MFAS_LANE, beats[101 * BEATS_PER_FRAME][1][MFAS_LANE] + 5)
+            self.assert_clean(beats)
+
+        # two wrong bytes in a row that count on by one are still two bad frames
+        with self.subTest("two frames"):
+            beats = list(self.long.beats)
+            for frame in (100, 101):
+                set_byte(beats, frame, 0, MFAS_LANE, beats[frame * BEATS_PER_FRAME][1][MFAS_LANE] + 5)
+            result = demap(beats, self.slot_map)
+            self.assertEqual(result.lock_losses, 1)
+            self.assertEqual(len(result.aligned_frames), 2)
+            self.assert_resumed(result, [0, 2])
 
 
 if __name__ == "__main__":
