@@ -238,8 +238,9 @@ Minimum reset lengths):
    * - ``core_rst_n``
      - 9.16 ns (8 cycles of the line clocks at -20 ppm, longer than 8 core
        cycles)
-     - ``sw<k>_ready`` and APB access to core-side registers after 4 + 128
-       core cycles, 126.0 ns, once the three SRAMs are cleared
+     - APB access to core-side registers after 4 + 128 core cycles
+       (126.0 ns), once the three SRAMs are cleared. ``sw<k>_ready`` three
+       core cycles later, on the 135th core edge (128.8 ns)
    * - ``line<k>_rst_n``
      - 9.16 ns (8 line cycles and 8 core cycles)
      - port k searches for frame alignment again

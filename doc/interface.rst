@@ -80,13 +80,15 @@ the edge at the ``line<k>_clk`` pin.
      - 1
      - line k
      - 65%
-     - a beat was dropped in this cycle, or the core side is in reset
+     - a beat was dropped in this cycle, or the core side is in reset. Low
+       while the line side is in reset
    * - ``sw<k>_data``
      - out
      - 128
      - core
      - 45%
-     - tributary beat, first word in bits 127 to 64
+     - tributary beat, first word in bits 127 to 64, byte 0 of each word in
+       its most significant byte
    * - ``sw<k>_valid``
      - out
      - 1
@@ -223,7 +225,7 @@ edge.
    * - ``st_cm``, ``st_cnd``
      - out
      - 14, 10
-     - Cm and CnD in use
+     - Cm and CnD last applied, as in ``TRIB_STATUS``
    * - ``inc_valid``
      - in
      - 1
@@ -399,8 +401,11 @@ SRAMs completes with ``apb_pslverr`` at 1, writes nothing and reads 0.
    * - 0x980 + 0x200k + 4t
      - ``TRIB_STATUS[k][t]``
      - RO
-     - 0
-     - bits 13 to 0 Cm in use, bits 23 to 14 CnD in use, bit 24 hold, bit 25 a Cm has been accepted
+     - 0x01000000
+     - bits 13 to 0 Cm last applied, bits 23 to 14 CnD last applied (each 0
+       until one applies after an enable), bit 24 hold (1 while disabled or
+       resynchronizing), bit 25 a Cm has been accepted since the tributary
+       was enabled
 
 ``WORDS`` and ``BEATS`` wrap in every release. The error fields saturate as
 given in the Ennadai-GMPD specification, Counters.

@@ -97,7 +97,7 @@ and the far side's clear through its own synchronizer.
    * - ``core_rst_n``
      - 8 core cycles and 8 cycles of each line clock (9.16 ns, set by the line clocks)
      - core side of every partition, the top's core logic, the write side of every crossing FIFO
-     - the top writes zero to all 128 rows of its three SRAMs (128 core cycles starting 4 cycles after release). Loop filter, counter flushes and APB accesses to core-side state wait for that walk. ``sw<k>_ready`` rises when the walk ends.
+     - the top writes zero to all 128 rows of its three SRAMs (128 core cycles starting 4 cycles after release). Loop filter, counter flushes and APB accesses to core-side state wait for that walk, which ends 4 + 128 core cycles after release (126.0 ns). ``sw<k>_ready`` rises three core cycles after the walk ends, on the 135th core edge after release (128.8 ns).
    * - ``line<k>_rst_n``
      - 8 cycles of line clock k and 8 core cycles
      - the write side of port k and, through the FIFO clear, its read side
@@ -117,12 +117,13 @@ Behaviour during each reset alone:
   cleared, including all configuration. Line beats of every port are dropped
   and ``line<k>_slip`` is asserted while the core side is in reset.
   ``sw<k>_ready`` is low from the third core edge after ``core_rst_n`` falls
-  (the synchronizer and its pipeline) until the SRAM
+  (the synchronizer and its pipeline) until three core cycles after the SRAM
   walk ends. Credits presented while ``sw<k>_ready`` is low are ignored, and
   the switch must grant its credit pool again after ``sw<k>_ready`` rises.
   ``STATUS.core_reset`` is set, telling software to write the configuration
   again. APB accesses to core-side registers complete with ``apb_pslverr`` at 1
-  and read data 0 while the core is in reset or walking.
+  and read data 0 while the core is in reset or walking. The line side's
+  lock and ``line<k>_lock`` are left as they are.
 * ``line<k>_rst_n``: the write side of port k is cleared, ``line<k>_lock`` is
   low and beats are dropped. The read side sees an empty FIFO, loses frame
   alignment and resynchronizes every tributary of port k (see "Tributary
@@ -204,9 +205,9 @@ Justification control
 
 The OPU4 multiframe has 80 frames and begins with the frame whose OMFI is 0.
 A tributary's justification control is carried in the frame whose OMFI is one
-less than its lowest slot number. The partition predicts the OMFI of each frame
-from the OMFI of the previous frame (OMFI arrives in row 4), so the JC bytes of
-rows 1 to 3 are assigned as they arrive.
+less than its lowest slot number. OMFI arrives in row 4, after the JC bytes of
+rows 1 to 3, so the partition assigns those bytes as they arrive by the OMFI
+that it predicts for the frame (Frame alignment and lock).
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +237,12 @@ and a CRC-5 error is counted otherwise. Accepted values apply from the start of
 the next multiframe. A tributary uses no Cm until one has been accepted, and
 then all of its words are stuff until that Cm applies.
 
+While the port is not aligned, every tributary's accepted Cm and CnD that have
+not yet applied are discarded, and its Cm in use is marked not valid. After
+realignment its words are therefore all stuff until a Cm accepted while aligned
+applies from a multiframe start, as after an enable. The CnD in use is kept.
+The Cm and CnD last applied stay readable in ``TRIB_STATUS``.
+
 Data and stuff words
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -253,15 +260,20 @@ Frame alignment and lock
 
 ``line_write`` counts beats from ``line_sof``. The port is in lock after two
 frame starts in a row that are exactly 956 beats apart and whose MFAS differ
-by one. It leaves lock when a frame start is missing or misplaced, or MFAS
-fails to increment, in two frames in a row, and at once on a line reset.
-``line_lock`` is the lock state. The column index written with each beat is
-the line side's own count (0 to 238) when in lock, and 255 otherwise.
+by one. It leaves lock when two frames in a row are bad, and at once on a
+line reset. ``line_lock`` is the lock state. The column index written with each
+beat is the line side's own count (0 to 238) when in lock, and 255 otherwise.
 
 A frame counts as bad when its expected start beat has no frame start, a frame
-start falls elsewhere in it, or its MFAS is not the previous one plus one. The
-beat that completes lock is written with column index 255, and the next beat
-with its own index.
+start falls elsewhere in it, or its MFAS is not the expected one. While in lock
+the expected MFAS counts on by one a frame (modulo 256) from the MFAS of the
+frame start that completed lock, whatever the frames carry. One wrong MFAS byte
+therefore makes one bad frame, and lock is kept.
+
+The beat that completes lock is written with column index 255, and the next
+beat with its own index. The core side takes a frame start only on a beat with
+column index 0, so the beat that completes lock starts no row count, and the
+core side knows rows from the next frame start.
 
 Lock is left at the beat that makes the second bad frame in a row bad, which is
 either that frame's expected start beat or a frame start elsewhere in it. The
@@ -280,20 +292,36 @@ column index, and no beat is written with 255. The core side still loses
 alignment, because the column index no longer follows the previous one.
 
 On the core side ``frame_track`` follows row, column and OMFI from the beats it
-reads. The first OMFI read (row 4) sets the reference. The port is aligned when
-the next two OMFI values each equal the previous one plus one, modulo 80.
-While aligned, an OMFI that differs from the prediction becomes the base of the
-next prediction and alignment is kept. Any discontinuity mark, a column index
-that does not follow the previous one, or a column index of 255 clears the
-alignment, and every enabled tributary of the port resynchronizes. While the
-line side is in lock but a frame start is missing, rows are counted from the
-column index.
+reads. Any discontinuity mark, a column index that does not follow the
+previous one, or a column index of 255 clears the alignment, and every enabled
+tributary of the port resynchronizes.
+
+The core side tracks rows from the first frame start it takes until one of
+these beats, and a frame start starts the row count only while it is not
+tracking. While tracking, rows follow the column index. Each beat with
+column index 0 starts the next row, and row 4 is followed by row 1, whether or
+not the beat carries a frame start. A frame start on a beat other than the
+first beat of row 1, including the first beat of row 2, 3 or 4, is ignored by
+the core side, and the line side counts that frame as bad. After one of these
+beats, rows are known again only from the next frame start at column index 0,
+not from the column count.
+
+The first OMFI read (row 4) while tracking sets the reference. The port is
+aligned when the next two OMFI values each equal the previous one plus one,
+modulo 80. An OMFI byte above 79 never matches, and the search starts again
+from the next frame. While aligned, the predicted OMFI counts on by one a frame
+and is not moved by the received byte. A received OMFI that equals the
+prediction confirms it and clears any candidate. One that differs is ignored
+for the prediction and the JC assignment, and it is kept as the candidate in
+place of any earlier one. If the OMFI of the next frame equals the candidate
+plus one (modulo 80), the port takes that sequence and predicts from it from
+the following frame. An OMFI byte above 79 is ignored and clears any candidate.
+Alignment is kept in all these cases.
 
 After alignment is reached, JC and slot bytes are used from the next frame
 start. A tributary's words are all stuff until the first multiframe start seen
-while aligned, because its accumulator position is not known before it.
-Accepted Cm and CnD values are kept when alignment is lost. Words of different
-tributaries have no defined order between them.
+while aligned, because its accumulator position is not known before it. Words
+of different tributaries have no defined order between them.
 
 Crossing FIFO
 ~~~~~~~~~~~~~
@@ -305,7 +333,8 @@ through two-stage synchronizers. The line side writes each valid beat straight
 from the pins into the macros, unless the FIFO is full or cleared. A dropped
 beat sets ``line_slip`` for one line cycle and marks the next written beat as a
 discontinuity. While the core side is in reset every beat is dropped and
-``line_slip`` is high. ``line_lock`` and ``line_slip`` are driven from
+``line_slip`` is high. While the line side is in reset beats are dropped and
+``line_slip`` is low. ``line_lock`` and ``line_slip`` are driven from
 flip-flops.
 
 The core side reads one word a cycle when the FIFO is not empty. The line
@@ -354,11 +383,12 @@ Readout
 tributary's increment every core cycle. A carry out makes one 16-byte beat due
 (two words). ``readout`` picks the next due tributary in round-robin order
 that has a credit and at least two words, reads the two words from its bank on
-two consecutive cycles, and sends the beat (first word in ``sw_data[127:64]``)
-with ``sw_valid`` and ``sw_trib``. Bank 0 and bank 1 alternate, so a beat can
-leave every cycle (134 Gb/s, against 100.4 Gb/s at ten). A due beat whose
-tributary has no credit is kept in a count of up to 255 due beats and sent
-when credit returns. It never holds up another tributary.
+two consecutive cycles, and sends the beat (first word in ``sw_data[127:64]``,
+byte 0 of each word in its most significant byte) with ``sw_valid`` and
+``sw_trib``. Bank 0 and bank 1 alternate, so a beat can leave every cycle
+(134 Gb/s, against 100.4 Gb/s at ten). A due beat whose tributary has no
+credit is kept in a count of up to 255 due beats and sent when credit
+returns. It never holds up another tributary.
 
 An ODU2 writes about 0.150 words a core cycle, so a tributary running at its
 target fill of 12 words absorbs a credit stall of about 80 core cycles. A
@@ -389,9 +419,11 @@ alignment, when its buffer overflows (a data word finds 24 words buffered) and
 when it underflows (a due beat with credit finds fewer than two words). Then
 its buffer, due count and phase accumulator are cleared, its phase accumulator
 stops, and its status reports ``hold`` so that the loop filter keeps the
-tributary's state. Incoming data words fill the buffer. When 12 words are
-buffered the phase error is set to zero and the accumulator runs again with
-the last increment. An overflow drops the word that found the buffer full, and
+tributary's state. Words written before the clear acts are counted in
+``WORDS`` and discarded with the buffer, and a word that arrives while the
+clear acts is neither written nor counted. Incoming data words fill the
+buffer. When 12 words are buffered the phase error is set to zero and the
+accumulator runs again with the last increment. An overflow drops the word that found the buffer full, and
 both overflow and underflow are counted. A tributary stays in
 resynchronization while it is disabled or the port is not aligned. Disabling a
 tributary clears its Cm and CnD, and justification bytes and CRC errors are
@@ -402,8 +434,8 @@ Status, increments and event flushes
 
 Every 8 core cycles ``port_status`` takes the next tributary number in turn
 (0 to ``TRIBUTARIES`` - 1) and, when that tributary is enabled, sends its record
-on the ``st_`` bus: phase error, hold bit, current Cm and CnD. A tributary's
-record therefore comes at most once every 8 x ``TRIBUTARIES`` cycles (48 at
+on the ``st_`` bus: phase error, hold bit, and the Cm and CnD last applied. A
+tributary's record therefore comes at most once every 8 x ``TRIBUTARIES`` cycles (48 at
 six, 80 at ten), and the loop filter's read-modify-write of a state row must
 take fewer cycles than that. The interval is 8 because the filter state is in
 one single-port SRAM. Each record takes a read and a write, so the filter
