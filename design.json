@@ -62,7 +62,8 @@
       "+test=workload",
       "+test=model",
       "+test=traffic_events",
-      "+test=resets"
+      "+test=resets",
+      "+test=line_errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -55,7 +55,8 @@
       "+test=workload",
       "+test=model",
       "+test=traffic_events",
-      "+test=resets"
+      "+test=resets",
+      "+test=line_errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,6 +63,7 @@
       "+test=model",
       "+test=traffic_events",
       "+test=resets",
+      "+test=line_errors",
       "+test=counter_saturation"
     ]
   },

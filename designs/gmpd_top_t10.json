@@ -113,6 +113,7 @@
       "+test=model",
       "+test=traffic_events",
       "+test=resets",
+      "+test=line_errors",
       "+test=counter_saturation",
       "+test=full_load",
       "+test=restart"
