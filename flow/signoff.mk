@@ -59,8 +59,9 @@ hold-buffers:
 # Each script must fail once on a bad input, with the message that names it:
 # flat timing on a missing SPEF, the clock trees against a 1 ps target, the
 # area check on a database without a block and against a 1.5 to 1 outline,
-# and the hold-buffer count on a
-# netlist whose hold cells have been renamed and swapped for plain buffers.
+# and the hold-buffer count on netlists whose hold cells have been renamed
+# and swapped for plain buffers and on a partition netlist whose first
+# hold_pin cell drives nothing.
 FAULT_DIR := $(CHECK_REPORTS)/fault
 
 scripts-fault:
@@ -85,12 +86,20 @@ scripts-fault:
 	  > $(FAULT_DIR)/level_area_outline.txt 2>&1; then \
 	  echo "level_area.tcl passed a 1.5 to 1 outline"; exit 1; fi
 	grep '^MISS outline' $(FAULT_DIR)/level_area_outline.txt
-	sed -E 's/\<hold([0-9]+)\>/delay\1/g; s/\<HB[0-9]xp67_ASAP7_75t_/BUFx2_ASAP7_75t_/g' $(FINAL_PORT_NETLIST) > $(FAULT_DIR)/gmpd_port.v
-	sed -E 's/\<hold([0-9]+)\>/delay\1/g; s/\<HB[0-9]xp67_ASAP7_75t_/BUFx2_ASAP7_75t_/g' $(FINAL_TOP_NETLIST) > $(FAULT_DIR)/gmpd_top.v
+	sed -E 's/\<hold(_pin)?([0-9]+)\>/delay\1\2/g; s/\<HB[0-9]xp67_ASAP7_75t_/BUFx2_ASAP7_75t_/g' $(FINAL_PORT_NETLIST) > $(FAULT_DIR)/gmpd_port.v
+	sed -E 's/\<hold(_pin)?([0-9]+)\>/delay\1\2/g; s/\<HB[0-9]xp67_ASAP7_75t_/BUFx2_ASAP7_75t_/g' $(FINAL_TOP_NETLIST) > $(FAULT_DIR)/gmpd_top.v
 	if SIGNOFF_CORNER=fast PORT_NETLIST=$(FAULT_DIR)/gmpd_port.v TOP_NETLIST=$(FAULT_DIR)/gmpd_top.v \
 	  $(STA_REPORT) scripts/hold_buffers.tcl > $(FAULT_DIR)/hold_buffers.txt 2>&1; then \
 	  echo "hold_buffers.tcl passed netlists without hold cells"; exit 1; fi
 	grep '^ERROR hold cells' $(FAULT_DIR)/hold_buffers.txt
+	sed -z -E 's/(\<hold_pin[0-9]+ \([^;]*\.Y\()[^)]*\)/\1)/' $(FINAL_PORT_NETLIST) > $(FAULT_DIR)/gmpd_port_open.v
+	if cmp -s $(FINAL_PORT_NETLIST) $(FAULT_DIR)/gmpd_port_open.v; then \
+	  echo "no hold_pin cell to disconnect in $(FINAL_PORT_NETLIST)"; exit 1; fi
+	if SIGNOFF_CORNER=fast PORT_NETLIST=$(FAULT_DIR)/gmpd_port_open.v TOP_NETLIST=$(FINAL_TOP_NETLIST) \
+	  $(STA_REPORT) scripts/hold_buffers.tcl > $(FAULT_DIR)/hold_buffers_open.txt 2>&1; then \
+	  echo "hold_buffers.tcl passed a hold cell that reaches no endpoint"; exit 1; fi
+	grep -E '^ERROR split: u_port[0-3]/hold_pin[0-9]+ .* reaches no endpoint' $(FAULT_DIR)/hold_buffers_open.txt
+	grep '^VERDICT hold_buffers FAIL' $(FAULT_DIR)/hold_buffers_open.txt
 
 # Release 1.0's and 1.1's netlists must stay those of run clean-6 while the
 # derivative shares their sources. The fault run changes one character of a

@@ -37,9 +37,12 @@ set first_stage_pattern [format {(^|\.)(%s)\.%s(\[|\$|$)} [join [lsort -unique $
 puts "synchronizers: [lsort -unique $labels], first stage $first_stage"
 
 # cells of the five instances
-# repair_timing -hold names each cell it inserts hold<N>. The HB delay cells
-# are barred from synthesis and freed for hold repair alone, so any of them is
-# a hold cell whatever its name.
+# Every cell that a hold-repair step inserts is a hold cell whatever its
+# master: repair_timing -hold names its cells hold<N>, and the endpoint delay
+# cells of the clock tree, global route and post-route stages are named
+# hold_pin<N>, with BUFx2 as well as HB masters. The HB delay cells are barred
+# from synthesis and freed for hold repair alone, so any of them is a hold
+# cell whatever its name.
 # Each cell also counts to its instance: u_port0 to u_port3 for the cells of
 # the partitions, top for the top's own.
 proc owner {cell} {
@@ -53,8 +56,7 @@ set instances {u_port0 u_port1 u_port2 u_port3 top}
 set counts {}
 set instance_counts {}
 set hold_cells {}
-set by_name 0
-set by_master 0
+set rule_of {}
 foreach cell [get_cells -hierarchical *] {
   if {[get_property $cell is_hierarchical]} continue
   set reference [get_property $cell ref_name]
@@ -67,12 +69,16 @@ foreach cell [get_cells -hierarchical *] {
   dict set instance_counts $instance $reference [expr {[dict get $instance_counts $instance $reference] + 1}]
   set local [lindex [split [get_full_name $cell] /] end]
   if {[regexp {^hold[0-9]+$} $local]} {
-    lappend hold_cells $cell
-    incr by_name
+    set rule hold<N>
+  } elseif {[regexp {^hold_pin[0-9]+$} $local]} {
+    set rule hold_pin<N>
   } elseif {[regexp {^HB[0-9]xp67_} $reference]} {
-    lappend hold_cells $cell
-    incr by_master
+    set rule {HB master only}
+  } else {
+    continue
   }
+  lappend hold_cells $cell
+  dict set rule_of [get_full_name $cell] $rule
 }
 
 set area_of {}
@@ -85,10 +91,39 @@ dict for {reference count} $counts {
 puts [format "standard cells: %d, %.1f um2 over four partitions and the top" [tcl::mathop::+ {*}[dict values $counts]] $cell_area]
 
 if {![llength $hold_cells]} {
-  puts "ERROR hold cells: no cell named hold<N> and no HB delay cell, so hold repair has not run on these netlists or names its cells otherwise"
+  puts "ERROR hold cells: no cell named hold<N> or hold_pin<N> and no HB delay cell, so hold repair has not run on these netlists or names its cells otherwise"
   exit 1
 }
-puts "hold cells: $by_name by repair_timing's name, $by_master more by their HB delay master"
+
+# hold cells by rule and master
+# The figure is summed here from the cells themselves, and the split below
+# must add up to it.
+set rule_masters {}
+set hold_area 0.0
+foreach cell $hold_cells {
+  set reference [get_property $cell ref_name]
+  set rule [dict get $rule_of [get_full_name $cell]]
+  dict set rule_masters $rule $reference [expr {[dict exists $rule_masters $rule $reference] ? [dict get $rule_masters $rule $reference] + 1 : 1}]
+  set hold_area [expr {$hold_area + [dict get $area_of $reference]}]
+}
+puts [format "%-26s %6s %9s" "hold cells by rule" cells um2]
+foreach {rule key} {hold<N> hold hold_pin<N> hold_pin {HB master only} hb_master} {
+  set count 0
+  set area 0.0
+  if {[dict exists $rule_masters $rule]} {
+    dict for {reference number} [dict get $rule_masters $rule] {
+      incr count $number
+      set area [expr {$area + $number * [dict get $area_of $reference]}]
+    }
+  }
+  puts [format "%-26s %6d %9.1f" $rule $count $area]
+  if {$count} {
+    dict for {reference number} [dict get $rule_masters $rule] {
+      puts [format "  %-24s %6d %9.1f" $reference $number [expr {$number * [dict get $area_of $reference]}]]
+    }
+  }
+  puts "FIGURE hold_cells:$key $count"
+}
 
 # The FIFO macros' write pins take the line bus, which is the cross-domain
 # class, and their read pins count with the other macros.
@@ -160,24 +195,30 @@ proc cone_classes {driver} {
 }
 
 # classes, by priority where a cone reaches several
+# A hold cell whose cone reaches no endpoint has no class. It is an error
+# rather than a cell of the other class, because it shows a broken netlist or
+# a gap in the cone walk.
 set order {cross-domain macro scan other}
 set totals {}
 foreach class $order {
   dict set totals $class {0 0.0}
 }
+set errors 0
 set mixed 0
-set unloaded 0
 set instance_hold {}
 set instance_hold_cells {}
 foreach cell $hold_cells {
+  set name [get_full_name $cell]
+  set reference [get_property $cell ref_name]
   set classes {}
   foreach output [get_pins -of_objects $cell -filter "direction == output"] {
     lappend classes {*}[cone_classes $output]
   }
   set classes [lsort -unique $classes]
   if {![llength $classes]} {
-    incr unloaded
-    set classes other
+    puts "ERROR split: $name ($reference, [dict get $rule_of $name]) reaches no endpoint, so it is in no class"
+    incr errors
+    continue
   }
   if {[llength $classes] > 1} {
     incr mixed
@@ -185,7 +226,7 @@ foreach cell $hold_cells {
   foreach class $order {
     if {$class in $classes} break
   }
-  set cell_area_of [dict get $area_of [get_property $cell ref_name]]
+  set cell_area_of [dict get $area_of $reference]
   lassign [dict get $totals $class] count area
   dict set totals $class [list [incr count] [expr {$area + $cell_area_of}]]
   set instance [owner $cell]
@@ -196,15 +237,22 @@ foreach cell $hold_cells {
   dict incr instance_hold_cells $instance
 }
 
-set hold_area 0.0
+set split_cells 0
+set split_area 0.0
 foreach class $order {
   lassign [dict get $totals $class] count area
-  set hold_area [expr {$hold_area + $area}]
+  incr split_cells $count
+  set split_area [expr {$split_area + $area}]
   puts [format "class %-12s %6d cells %9.1f um2 %6.2f%%" $class $count $area [expr {100.0 * $area / $cell_area}]]
   puts [format "FIGURE hold_area_pct:%s %.2f" $class [expr {100.0 * $area / $cell_area}]]
 }
-if {$mixed || $unloaded} {
-  puts "NOTE classes: $mixed cells reach endpoints of more than one class, $unloaded drive no load"
+if {$mixed} {
+  puts "NOTE classes: $mixed cells reach endpoints of more than one class and count to the first in the order $order"
+}
+if {$split_cells != [llength $hold_cells] || abs($split_area - $hold_area) > 0.001} {
+  puts [format "ERROR split: the classes hold %d cells and %.3f um2, the hold cells are %d and %.3f um2" \
+    $split_cells $split_area [llength $hold_cells] $hold_area]
+  incr errors
 }
 # by instance and by level
 # A class of a partition instance follows its cones into the top, so the
@@ -248,8 +296,10 @@ proc hold_row {label names} {
   return [list $total $own $row]
 }
 puts [format "%-22s %6s %8s %8s %7s %12s %7s %7s %7s" "hold cells (um2)" cells cell_um2 hold_um2 of_own {*}$order]
+set instance_area 0.0
 foreach instance $instances {
   lassign [hold_row "instance $instance" [list $instance]] total own row
+  set instance_area [expr {$instance_area + $total}]
   puts [format "FIGURE hold_area_um2:%s %.1f" $instance $total]
 }
 foreach {level names} {gmpd_port {u_port0 u_port1 u_port2 u_port3} gmpd_top top} {
@@ -259,10 +309,19 @@ foreach {level names} {gmpd_port {u_port0 u_port1 u_port2 u_port3} gmpd_top top}
     puts [format "FIGURE hold_area_pct:%s:%s %.2f" $level $class [expr {100.0 * [dict get $row $class] / $own}]]
   }
 }
+if {abs($instance_area - $hold_area) > 0.001} {
+  puts [format "ERROR split: the instances hold %.3f um2, the hold cells %.3f um2" $instance_area $hold_area]
+  incr errors
+}
 
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts [format "FIGURE hold_area_um2 %.1f" $hold_area]
 puts [format "FIGURE hold_area_pct %.2f" $share]
+if {$errors} {
+  puts [format "VERDICT hold_buffers FAIL: %d errors in the split of %d hold cells (%.2f%% of the standard-cell area)" \
+    $errors [llength $hold_cells] $share]
+  exit 1
+}
 if {$share > $limit} {
   puts [format "VERDICT hold_buffers FAIL: %.2f%% of the standard-cell area, over the specification's %s%%" $share $limit]
   exit 1
