@@ -152,6 +152,46 @@ proc repair_clock_slew {slow} {
   return $rerouted
 }
 
+# A routed cell beside a new one can lose the access point of a pin whose
+# old wires stay in place, and the router then stops with DRT-1231 (the 1.x
+# partition of run clean-8, a scan input beside a split clock leaf). The
+# router names the pin only in the log, so it is read from there, and every
+# net of that cell is routed again from a new global route.
+proc detailed_route_changes {round} {
+  global block build
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/reports/5_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    set pin ""
+    if {$attempt <= 3 && [string match *DRT-1231* $message] && [file exists $build/logs/5_eco.log]} {
+      set log [open $build/logs/5_eco.log]
+      foreach line [split [read $log] \n] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+      }
+      close $log
+    }
+    set inst NULL
+    if {$pin ne ""} {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    global_route -start_incremental
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    global_route -end_incremental
+    puts "eco: DRT-1231 at $pin, $count nets of its cell routed again"
+  }
+}
+
 # Cells that are new or have a new master since before are legalized with the
 # rest locked, their nets and the rerouted ones are routed again, and the
 # database is extracted and reported.
@@ -190,7 +230,7 @@ proc route_changes {round before rerouted} {
   }
   global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion_$round.rpt
   if {[llength $changed] > 0} {
-    detailed_route -output_drc $build/reports/5_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+    detailed_route_changes $round
   }
   if {![design_is_routed]} {
     puts "ERROR: nets left unrouted"
