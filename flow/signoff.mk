@@ -101,14 +101,24 @@ scripts-fault:
 	grep -E '^ERROR split: u_port[0-3]/hold_pin[0-9]+ .* reaches no endpoint' $(FAULT_DIR)/hold_buffers_open.txt
 	grep '^VERDICT hold_buffers FAIL' $(FAULT_DIR)/hold_buffers_open.txt
 
-# Release 1.0's and 1.1's netlists must stay those of run clean-6 while the
-# derivative shares their sources. The fault run changes one character of a
-# copied netlist, and the comparison must name that file.
-NETLISTS_1X := runs/clean-6-netlists.sha256
-NETLISTS_1X_FILES := $(addprefix $(BUILD)/,$(shell sed -n 's/^[0-9a-f]\{64\}  //p' $(NETLISTS_1X)))
+# Release 1.0's and 1.1's netlists must stay those of the reference run
+# while the derivative shares their sources. 'make netlists-1x-record RUN=NAME
+# COMMIT=SHA' writes the reference from the build folder of the run that
+# becomes it. The fault run changes one character of a copied netlist, and
+# the comparison must name that file.
+NETLISTS_1X := runs/clean-8-netlists.sha256
+NETLISTS_1X_NAMES := $(addprefix gmpd_port/,1_synth.v 6_final.v) $(addprefix gmpd_top/,1_synth.v 6_final.v) \
+  $(addprefix gmpd_top_eco1/,1_synth.v 6_final.v)
+NETLISTS_1X_FILES := $(addprefix $(BUILD)/,$(NETLISTS_1X_NAMES))
 NETLISTS_1X_FAULT := $(CHECK_REPORTS)/fault/netlists_1x
 
-.PHONY: netlists-1x netlists-1x-fault
+.PHONY: netlists-1x netlists-1x-fault netlists-1x-record
+
+netlists-1x-record: $(NETLISTS_1X_FILES)
+	test -n "$(RUN)" -a -n "$(COMMIT)"
+	{ echo "# SHA-256 of release 1.0's and 1.1's netlists from run $(RUN) (commit $(COMMIT)), written by"; \
+	  echo "# 'make netlists-1x-record' in that run's build folder; 'make netlists-1x' compares a build with them."; \
+	  cd $(BUILD) && sha256sum $(NETLISTS_1X_NAMES); } > $(NETLISTS_1X)
 
 netlists-1x: $(NETLISTS_1X_FILES)
 	@mkdir -p $(CHECK_REPORTS)
