@@ -152,44 +152,78 @@ proc repair_clock_slew {slow} {
   return $rerouted
 }
 
-# A routed cell beside a new one can lose the access point of a pin whose
-# old wires stay in place, and the router then stops with DRT-1231 (the 1.x
-# partition of run clean-8, a scan input beside a split clock leaf). The
-# router names the pin only in the log, so it is read from there, and every
-# net of that cell is routed again from a new global route.
-proc detailed_route_changes {round} {
+# A routed cell beside a new one can lose the access point of a pin, and the
+# router then stops with DRT-1231 (the 1.x partition of run clean-8, on the
+# scan input of a holding-word flop beside cells of a split clock leaf). The
+# router names the pin only in its log, which is not yet written when the
+# error returns, so the new cells are legalized again with a site of padding
+# on each side, and they and every cell within a micron of them are routed
+# again from a new global route.
+proc detailed_route_changes {round changed} {
   global block build
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/reports/5_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1} message]} {
-      return
+  if {![catch {detailed_route -output_drc $build/reports/5_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1} message]} {
+    return
+  }
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  global_route -start_incremental
+  set cells {}
+  foreach inst $changed {
+    lappend cells [sta::find_instance [$inst getName]]
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+      $inst setPlacementStatus LOCKED
     }
-    set pin ""
-    if {$attempt <= 3 && [string match *DRT-1231* $message] && [file exists $build/logs/5_eco.log]} {
-      set log [open $build/logs/5_eco.log]
-      foreach line [split [read $log] \n] {
-        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+  }
+  set_placement_padding -instances $cells -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances $cells -left 0 -right 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  set reach [[$block getTech] getDbUnitsPerMicron]
+  set windows {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] [$box yMin] [$box yMax]]
+  }
+  set near $changed
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    foreach window $windows {
+      lassign $window left right bottom top
+      if {$x1 >= $left && $x0 <= $right && $y1 >= $bottom && $y0 <= $top} {
+        lappend near $inst
+        break
       }
-      close $log
     }
-    set inst NULL
-    if {$pin ne ""} {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    }
-    if {$inst eq "NULL"} {
-      error $message
-    }
-    global_route -start_incremental
-    set count 0
+  }
+  set nets {}
+  foreach inst [lsort -unique $near] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
       }
     }
-    global_route -end_incremental
-    puts "eco: DRT-1231 at $pin, $count nets of its cell routed again"
   }
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "eco: DRT-1231 in round $round, [llength $changed] new cells padded, [llength [lsort -unique $nets]] nets of [llength [lsort -unique $near]] cells routed again"
+  detailed_route -output_drc $build/reports/5_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
 }
 
 # Cells that are new or have a new master since before are legalized with the
@@ -230,7 +264,7 @@ proc route_changes {round before rerouted} {
   }
   global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion_$round.rpt
   if {[llength $changed] > 0} {
-    detailed_route_changes $round
+    detailed_route_changes $round $changed
   }
   if {![design_is_routed]} {
     puts "ERROR: nets left unrouted"
