@@ -130,6 +130,11 @@ FLOORPLAN_INPUTS_gmpd_port := $(TOP)/1_synth.v
 FLOORPLAN_INPUTS_gmpd_top := $(PORT)/abstract/gmpd_port.lef
 PLACE_INPUTS_gmpd_top := $(ABSTRACT)
 
+# The partition's core clock branches are balanced on routed wires from the
+# latest branch down, at global route and again after routing.
+GRT_ENV_gmpd_port := CLOCK_BRANCH_WINDOW=45
+ECO_ENV_gmpd_port := CLOCK_BRANCH_WINDOW=45
+
 $(eval $(call level_rules,gmpd_port,gmpd_port))
 $(eval $(call level_rules,gmpd_top,gmpd_top))
 $(eval $(call abstract_rules,gmpd_port))
