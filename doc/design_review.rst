@@ -245,8 +245,9 @@ are named by their ``+test`` argument.
        reads and which is 6 when it is not given.
      - ``make signoff`` from an empty build folder through releases 1.0, 1.1
        and 2.0. ``make netlists-1x`` compares the synthesized and final
-       netlists of 1.0 and 1.1 with the checksums of run clean-6
-       (``runs/clean-6-netlists.sha256``). ``+test=counter_saturation``
+       netlists of 1.0 and 1.1 with the checksums of the reference run,
+       clean-9 since the partition's line-error mend
+       (``runs/clean-9-netlists.sha256``). ``+test=counter_saturation``
        passes at ten, with the derivative's own patch of that run
        (``eco/t10_counter_saturation.patch``), since ECO 1's version maps
        slots past slot 80 at ten.

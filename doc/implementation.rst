@@ -1092,8 +1092,11 @@ elastic-buffer banks (up to 45 ps late), came out later than the builder had
 them, and the post-route repair of clock-pin slew split three of those
 leaves, adding up to 25 ps more.
 
-The derivative's tree is therefore balanced on routed wires, from its latest
-branch downwards. A branch is the set of registers behind one clock gate, or
+The partition's tree is therefore balanced on routed wires, from its latest
+branch downwards, at both tributary counts. Release 1.x's partition takes the
+same step since run clean-9, after its gated branches of tributaries 1, 3 and
+5 came out 55 to 95 ps after its ungated registers on the routed wires of run
+clean-8 (``runs/clean-8.rst``). A branch is the set of registers behind one clock gate, or
 behind one leaf buffer that drives registers only. Before the global-route
 stage, the tree is routed globally on its own (``flow/clock_pad.tcl``) and
 every branch whose earliest register lies more than 45 ps ahead of the
@@ -1112,12 +1115,13 @@ The padding leaves the macros where the tree stage hung them, while the
 registers' mean moves later, so the post-route ECO then pads each core macro
 clock pin that stands more than 35 ps ahead of the registers' new mean
 towards 20 ps ahead. At 44 ps ahead, bank 0's write data from ``eb_write``
-missed setup by 4.5 ps. The macros therefore stand 17 to 36 ps ahead of the
-registers at SS, not the 60 ps of the hold plan, and flop-to-macro hold is
-met by the repair's delay cells where the offset does not cover it. On run
-t10-pass-2 the partition's registers spread over 55.4 ps at SS, with a mean
-of 341.0 ps, and the flat check reads 64.1 ps of skew and 563.5 ps of
-insertion over the five instances (``runs/t10-pass-2.rst``).
+missed setup by 4.5 ps. The macros therefore stand about 15 to 35 ps ahead
+of the registers at SS, not the 60 ps of the hold plan, and flop-to-macro
+hold is met by the repair's delay cells where the offset does not cover it.
+On run clean-8 the derivative partition's registers spread over 63.2 ps at
+SS, above their 60 ps share, and the flat check reads 65.9 ps of skew and
+512.0 ps of insertion over the five instances, with the macros 26.1 ps ahead
+of the registers' mean (``runs/clean-8.rst``).
 
 .. list-table:: Core clock budget at SS, ten tributaries
    :header-rows: 1

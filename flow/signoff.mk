@@ -106,7 +106,7 @@ scripts-fault:
 # COMMIT=SHA' writes the reference from the build folder of the run that
 # becomes it. The fault run changes one character of a copied netlist, and
 # the comparison must name that file.
-NETLISTS_1X := runs/clean-8-netlists.sha256
+NETLISTS_1X := runs/clean-9-netlists.sha256
 NETLISTS_1X_NAMES := $(addprefix gmpd_port/,1_synth.v 6_final.v) $(addprefix gmpd_top/,1_synth.v 6_final.v) \
   $(addprefix gmpd_top_eco1/,1_synth.v 6_final.v)
 NETLISTS_1X_FILES := $(addprefix $(BUILD)/,$(NETLISTS_1X_NAMES))

@@ -585,3 +585,91 @@ router's own. Cell counts exclude taps, fill and macros.
      - 29,849
      - 3,661
      - ``t10-pass-2.rst``
+   * - clean-8
+     - partition
+     - GDS, abstract, whole ``signoff run`` (PASS)
+     - +6.9 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 38,718
+     - 4,783
+     - ``clean-8.rst``
+   * - clean-8
+     - top
+     - GDS, whole ``signoff run`` (PASS); own check ``clock_tree`` fails (111.3 ps)
+     - +19.0 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 30,263
+     - 3,675
+     - ``clean-8.rst``
+   * - clean-8
+     - ECO 1's top
+     - GDS, whole ``signoff run`` (PASS)
+     - +18.4 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 30,463
+     - 3,690
+     - ``clean-8.rst``
+   * - clean-8
+     - partition, 10 tributaries
+     - GDS, abstract, whole ``signoff run`` (PASS)
+     - +5.7 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - 0
+     - 0
+     - 58,092
+     - 7,085
+     - ``clean-8.rst``
+   * - clean-8
+     - top, 10 tributaries
+     - GDS, whole ``signoff run`` (PASS); own checks PASS
+     - +11.3 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 29,834
+     - 3,659
+     - ``clean-8.rst``
+   * - clean-9
+     - partition
+     - GDS, abstract, whole ``signoff run`` (PASS)
+     - +6.7 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 39,136
+     - 4,826
+     - ``clean-9.rst``
+   * - clean-9
+     - top
+     - GDS, whole ``signoff run`` (PASS); own checks PASS
+     - +15.5 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 30,266
+     - 3,676
+     - ``clean-9.rst``
+   * - clean-9
+     - ECO 1's top
+     - GDS, whole ``signoff run`` (PASS); own checks PASS
+     - +7.1 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 30,466
+     - 3,691
+     - ``clean-9.rst``
