@@ -113,10 +113,12 @@ configuration.
 
 Open:
 
-- The hand-off views (`make handoff`, `doc/handoff.rst`) and the figures of
-  the integration notes come from run clean-6, the layout before the partition
-  RTL of commit 127d6aa, and were not built again. The derivative has no
-  hand-off views yet. No single `make signoff` has run through every release
+- `make handoff` ran on run clean-9's release 1.x and passed its read-back
+  in 14 minutes at eight threads; its hold-buffer split equals the own
+  check's (2.13%, and 2.12% for ECO 1's top). The figures of the integration
+  notes, and `doc/handoff_run.txt`, which names the run they describe and
+  which heads the views, are still run clean-6's, the layout before the
+  partition RTL of commit 127d6aa. The derivative has no hand-off views yet. No single `make signoff` has run through every release
   from an empty build folder, and `signoff run --release` has not run on these
   layouts.
 - Releases 1.x and 2.0 were built in two runs: release 2.0's levels and a
