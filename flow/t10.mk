@@ -15,11 +15,9 @@ T10_ENV := GMPD_TRIBUTARIES=10 PARTITION_BUILD=$(T10_PORT) TOP_BUILD=$(T10_TOP)
 $(eval $(call patched_copy,$(T10),$(ECO1_PATCHES) eco/t10_counter_saturation.patch))
 
 LEVEL_ENV_gmpd_port_t10 := $(T10_ENV)
-# The partition's core clock branches are balanced again on the global
-# route and on the routed wires, within 45 ps of the latest
-# (doc/implementation.rst, Release 2.0).
-GRT_ENV_gmpd_port_t10 := CLOCK_BRANCH_WINDOW=45
-ECO_ENV_gmpd_port_t10 := CLOCK_BRANCH_WINDOW=45
+# clock branches balanced on routed wires, as in release 1.x's partition
+GRT_ENV_gmpd_port_t10 := $(GRT_ENV_gmpd_port)
+ECO_ENV_gmpd_port_t10 := $(ECO_ENV_gmpd_port)
 # The top's grid drops the partitions' halo on their pin edges, so that its
 # M5 straps reach the top region's outermost rails. Only the top reads it, so
 # the partition's stamps stay as they are.
