@@ -180,9 +180,8 @@ own output folder under `build/ci/`:
 - `scripts/check_floorplan.tcl` on the placed partition, and on a copy with a
   mirrored FIFO macro, where it must fail.
 
-On a clean clone of commit 3f7d02a with an empty HOME, `.ci/run` passed in
-35 minutes at four threads, beside layout and sign-off runs on the same
-machine (21 minutes 45 seconds at eight threads on commit d2d597e).
+On a clean clone of commit 30cdb75 with an empty HOME, `.ci/run` passed in
+24 minutes at eight threads.
 
 `make signoff` builds both levels from the checkout to GDS, then ECO 1 on
 the top's routed database (`eco/eco1.mk`) and both levels of the derivative
